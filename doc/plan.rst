@@ -173,12 +173,15 @@ that the top announces with ``beat_turn``.
 ``port_stats`` (``core_clk``) counts verdicts per source and drops per cause.
 The 128 per-source counters of 32 bits can share one incrementer, because a
 port receives at most one verdict in four cycles. The top reads the counters
-through the registered statistics port. The read is split into groups of 16
-counters. Each group has its own select flop and its own copy of the low
-address bits, held at zero unless the group is addressed, and the groups are
-combined by AND-OR. A single 135-word read mux behind one address register
-missed setup by 18 ps at global route and cost about 8,100 cells (see
-Sizing). ``port_stats`` is reset
+through the registered statistics port. Both the update and the read decode
+the address into one select flop per counter, so no decode sits in front of
+the 135-word AND-OR. Each AND-OR is registered in two groups, and the groups
+are combined a cycle later. An update then takes four stages (select, gather,
+write, commit), and the incremented value is registered before it fans out to
+the counters. An update of a counter that is still in the commit or retire
+stage takes the newer value from there. The earlier read, one select flop and
+the low address bits per group of 16 counters, missed setup by 153 ps at SS
+after routing (Partition routing in runs/). ``port_stats`` is reset
 by the core reset only, and a receive reset leaves the counts in place.
 
 Top ctb_top
@@ -259,7 +262,7 @@ a core flop. That flop is ANDed with the output of the core reset
 synchronizer, so ``reg_ack`` falls as soon as ``core_rst_n`` falls and a
 master never sees an acknowledge inside a core reset. A
 statistics read drives ``stat_addr`` to the addressed partition
-and samples ``stat_rdata`` three cycles later.
+and samples ``stat_rdata`` four cycles later.
 
 ``clock_reset`` holds the five clock muxes, the core root clock gate and the
 reset synchronizers, all as wrapped cells (``ctb_clock_mux``,

@@ -15,6 +15,17 @@ module frame_buffer
   output logic [COLUMNS-1:0][SLOTS-1:0][COLUMN_BITS-1:0]   read_data
 );
 
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one bank per column and slot; writes take the address when both could
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
     for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
@@ -35,7 +46,7 @@ module frame_buffer
 
       // check a bank never sees a read and a write in one cycle
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert (!(column_write[c][s] && read_enable[s]));
         end
       end

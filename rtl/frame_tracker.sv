@@ -753,8 +753,19 @@ module frame_tracker
     end
   end
 
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       // one verdict per descriptor tag
       assert (!(verdict_given && (candidate_tag == judged_tag[turn_port])));
       // in-flight never underflows: a captured last beat finds its packet

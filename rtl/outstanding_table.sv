@@ -103,9 +103,20 @@ module outstanding_table
     end
   end
 
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the table never overflows and never pops empty
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && kept_valid[1]));
       assert (!(remove && !entry_valid[0]));
       assert (!(pop && cancel));

@@ -223,17 +223,36 @@ module packet_fifo
   end
 
   // Pointer checks
-  assert property (@(posedge rx_clk) disable iff (rx_fifo_reset)
+  //
+  // Arm each side's checks once its reset has acted. Every flop may start at
+  // any value, and the FIFO reset reaches each half some edges after the port
+  // resets. The flags feed nothing but assertions, so synthesis drops them.
+  logic rx_checks_armed = 1'b0;
+  logic core_checks_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_fifo_reset) begin
+      rx_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_fifo_reset) begin
+      core_checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge rx_clk) disable iff (rx_fifo_reset || !rx_checks_armed)
     ((write_gray ^ $past(write_gray)) & ((write_gray ^ $past(write_gray)) - 4'd1)) == 4'd0);
 
-  assert property (@(posedge core_clk) disable iff (core_fifo_reset)
+  assert property (@(posedge core_clk) disable iff (core_fifo_reset || !core_checks_armed)
     ((release_gray ^ $past(release_gray)) & ((release_gray ^ $past(release_gray)) - 4'd1))
       == 4'd0);
 
-  assert property (@(posedge rx_clk) disable iff (rx_fifo_reset)
+  assert property (@(posedge rx_clk) disable iff (rx_fifo_reset || !rx_checks_armed)
     !rx_commit || !rx_full);
 
-  assert property (@(posedge core_clk) disable iff (core_fifo_reset)
+  assert property (@(posedge core_clk) disable iff (core_fifo_reset || !core_checks_armed)
     !core_release || core_released != core_written);
 
 endmodule

@@ -289,16 +289,28 @@ module port_reader
   end
 
   // Reader checks
-  assert property (@(posedge core_clk) disable iff (reader_reset)
+
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reader_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (reader_reset || !checks_armed)
     !verdict_match || stat_event_ready);
 
-  assert property (@(posedge core_clk) disable iff (reader_reset)
+  assert property (@(posedge core_clk) disable iff (reader_reset || !checks_armed)
     admitted != 2'd3);
 
-  assert property (@(posedge core_clk) disable iff (reader_reset)
+  assert property (@(posedge core_clk) disable iff (reader_reset || !checks_armed)
     !(even_load && odd_due));
 
-  assert property (@(posedge core_clk) disable iff (reader_reset)
+  assert property (@(posedge core_clk) disable iff (reader_reset || !checks_armed)
     !odd_due || (buffered && buffer_beat[0]));
 
 endmodule

@@ -28,47 +28,42 @@ module port_stats
   localparam int PORT_COUNTERS = 7;
   localparam int CAUSES = 4;
   localparam logic [7:0] PORT_BASE = 8'h80;
-  localparam int GROUP_SIZE = 16;
-  localparam int GROUPS = (SOURCE_COUNTERS + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int COUNTERS = SOURCE_COUNTERS + PORT_COUNTERS;
+  localparam int GROUPS = 2;
+  localparam int GROUP_SIZE = (COUNTERS + GROUPS - 1) / GROUPS;
 
   // Counter banks
   logic [SOURCE_COUNTERS-1:0][31:0] source_counter;
   logic [PORT_COUNTERS-1:0][31:0]   port_counter;
+  logic [COUNTERS-1:0][31:0]        counter;
 
-  // Counter read selects
+  assign counter = {port_counter, source_counter};
+
+  // Counter reads
   //
-  // Each group of 16 source counters and the port counters get their own select
-  // flop and their own copy of the low address bits, zero unless the group is
-  // addressed. The copies stay apart in synthesis, so no address flop drives the
-  // whole read mux through a deep buffer tree.
-  typedef struct packed {
-    logic [GROUPS-1:0]      group;
-    logic [GROUPS-1:0][3:0] offset;
-    logic                   port;
-    logic [2:0]             port_offset;
-  } read_select_t;
-
-  function automatic read_select_t select_of(input logic [7:0] address);
-    select_of.port = (address[7:3] == 5'b10000) && (address[2:0] != 3'd7);
-    select_of.port_offset = select_of.port ? address[2:0] : 3'd0;
-    for (int g = 0; g < GROUPS; g++) begin
-      select_of.group[g] = address[7:4] == 4'(g);
-      select_of.offset[g] = select_of.group[g] ? address[3:0] : 4'd0;
+  // Both reads decode the address into one select flop per counter, so the
+  // read mux starts from a flop and no address decode sits in front of it. The
+  // mux is registered in two groups and the groups are combined a cycle later.
+  function automatic logic [COUNTERS-1:0] select_of(input logic [7:0] address);
+    for (int i = 0; i < SOURCE_COUNTERS; i++) begin
+      select_of[i] = address == 8'(i);
+    end
+    for (int i = 0; i < PORT_COUNTERS; i++) begin
+      select_of[SOURCE_COUNTERS + i] = address == PORT_BASE + 8'(i);
     end
   endfunction
 
-  // Read one counter through its group
-  function automatic logic [31:0] counter_read(input read_select_t select);
-    counter_read = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < GROUP_SIZE; i++) begin
-        if ((g * GROUP_SIZE + i < SOURCE_COUNTERS) && select.group[g] && (select.offset[g] == 4'(i))) begin
-          counter_read = counter_read | source_counter[g * GROUP_SIZE + i];
-        end
-      end
+  function automatic logic [GROUPS-1:0][31:0] group_read(input logic [COUNTERS-1:0] select);
+    group_read = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      group_read[i / GROUP_SIZE] = group_read[i / GROUP_SIZE] | (counter[i] & {32{select[i]}});
     end
-    if (select.port) begin
-      counter_read = counter_read | port_counter[select.port_offset];
+  endfunction
+
+  function automatic logic [31:0] group_merge(input logic [GROUPS-1:0][31:0] value);
+    group_merge = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_merge = group_merge | value[g];
     end
   endfunction
 
@@ -163,24 +158,37 @@ module port_stats
   end
 
   // Read-modify-write pipeline
-  logic         update_valid;
-  logic [7:0]   update_address;
-  read_select_t update_select;
-  logic         write_valid;
-  logic [7:0]   write_address;
-  logic [31:0]  write_value;
-  logic [31:0]  incremented;
-  logic [31:0]  counter_data;
-
-  assign incremented = write_value + 32'd1;
+  logic                    update_valid;
+  logic [7:0]              update_address;
+  logic [COUNTERS-1:0]     update_select;
+  logic                    gather_valid;
+  logic [7:0]              gather_address;
+  logic [GROUPS-1:0][31:0] gather_value;
+  logic                    write_valid;
+  logic [7:0]              write_address;
+  logic [31:0]             write_value;
+  logic                    commit_valid;
+  logic [7:0]              commit_address;
+  logic [31:0]             commit_value;
+  logic                    retire_valid;
+  logic [7:0]              retire_address;
+  logic [31:0]             retire_value;
+  logic [31:0]             increment_base;
+  logic [31:0]             counter_data;
 
   always_ff @(posedge core_clk) begin
     if (stats_reset) begin
       update_valid <= 1'b0;
+      gather_valid <= 1'b0;
       write_valid <= 1'b0;
+      commit_valid <= 1'b0;
+      retire_valid <= 1'b0;
     end else begin
       update_valid <= select_valid;
-      write_valid <= update_valid;
+      gather_valid <= update_valid;
+      write_valid <= gather_valid;
+      commit_valid <= write_valid;
+      retire_valid <= commit_valid;
     end
   end
 
@@ -189,25 +197,42 @@ module port_stats
 
   ctb_clock_gate u_pipeline_gate (
     .clk         (core_clk),
-    .enable      (select_valid || update_valid),
+    .enable      (select_valid || update_valid || gather_valid || write_valid || commit_valid),
     .test_enable (scan_enable),
     .gated_clk   (pipeline_clk)
   );
 
-  // Forward the value being written when the next update hits the same counter.
+  // Read, increment and commit in four stages
+  //
+  // The counters are read at the end of the update stage, and the sum is
+  // registered before it fans out to every counter. An update whose counter is
+  // still in the commit or retire stage when it leaves the gather stage takes
+  // the newer value from there. An update one cycle behind another of the same
+  // counter meets it in the commit stage and increments that value instead, so
+  // no forward passes through the read mux or the incrementer.
   always_ff @(posedge pipeline_clk) begin
     update_address <= select_address;
     update_select <= select_of(select_address);
-    write_address <= update_address;
-    if (write_valid && write_address == update_address) begin
-      write_value <= incremented;
+    gather_address <= update_address;
+    gather_value <= group_read(update_select);
+    write_address <= gather_address;
+    if (commit_valid && commit_address == gather_address) begin
+      write_value <= commit_value;
+    end else if (retire_valid && retire_address == gather_address) begin
+      write_value <= retire_value;
     end else begin
-      write_value <= counter_read(update_select);
+      write_value <= group_merge(gather_value);
     end
+    commit_address <= write_address;
+    commit_value <= increment_base + 32'd1;
+    retire_address <= commit_address;
+    retire_value <= commit_value;
   end
 
+  assign increment_base = (commit_valid && commit_address == write_address) ? commit_value : write_value;
+
   // Clear every counter in one cycle of the core reset
-  assign counter_data = stats_reset ? 32'd0 : incremented;
+  assign counter_data = stats_reset ? 32'd0 : commit_value;
 
   for (genvar index = 0; index < SOURCE_COUNTERS; index++) begin : g_source
     logic        counter_clk;
@@ -215,7 +240,7 @@ module port_stats
 
     ctb_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (stats_reset || (write_valid && write_address == 8'(index))),
+      .enable      (stats_reset || (commit_valid && commit_address == 8'(index))),
       .test_enable (scan_enable),
       .gated_clk   (counter_clk)
     );
@@ -233,7 +258,7 @@ module port_stats
 
     ctb_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (stats_reset || (write_valid && write_address == PORT_BASE + 8'(index))),
+      .enable      (stats_reset || (commit_valid && commit_address == PORT_BASE + 8'(index))),
       .test_enable (scan_enable),
       .gated_clk   (counter_clk)
     );
@@ -246,15 +271,29 @@ module port_stats
   end
 
   // Read port
-  read_select_t stat_select;
+  logic [COUNTERS-1:0]     stat_select;
+  logic [GROUPS-1:0][31:0] stat_group;
 
   always_ff @(posedge core_clk) begin
     stat_select <= select_of(stat_addr);
-    stat_rdata <= counter_read(stat_select);
+    stat_group <= group_read(stat_select);
+    stat_rdata <= group_merge(stat_group);
   end
 
   // Event checks
-  assert property (@(posedge core_clk) disable iff (stats_reset)
+
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (stats_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (stats_reset || !checks_armed)
     (cause_pulse & cause_pending & ~cause_taken) == '0);
 
 endmodule

@@ -346,8 +346,19 @@ module read_sequencer
 
   // Checks
 
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (outstanding <= CREDIT_BITS'(OUTPUT_FIFO_DEPTH));
       assert (!(return_valid && (fifo_count == CREDIT_BITS'(OUTPUT_FIFO_DEPTH)) && !pop));
       assert (!skid_valid || out_valid);

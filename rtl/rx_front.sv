@@ -193,7 +193,18 @@ module rx_front
 
   assign outcome = {bad_header, overflow, length_error, mac_error, commit};
 
-  assert property (@(posedge rx_clk) disable iff (front_reset)
+  // Arm the checks once the reset has acted. Every flop may start at any value,
+  // and the reset takes effect only from its first edge here. The flag feeds
+  // nothing but assertions, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (front_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge rx_clk) disable iff (front_reset || !checks_armed)
     (outcome & (outcome - 5'd1)) == 5'd0);
 
 endmodule
