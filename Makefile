@@ -62,6 +62,7 @@ signoff:
 	BLOCK=ctb_top CHECK_STAGE=6_final openroad -exit -no_init checks/floorplan_targets.tcl
 	$(MAKE) --no-print-directory check-clocks BLOCK=ctb_port
 	$(MAKE) --no-print-directory check-clocks BLOCK=ctb_top
+	$(MAKE) --no-print-directory check-flat-timing
 	$(MAKE) --no-print-directory check-hold-area BLOCK=ctb_port
 	$(MAKE) --no-print-directory check-hold-area BLOCK=ctb_top
 	$(MAKE) --no-print-directory check-vt BLOCK=ctb_top

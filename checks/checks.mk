@@ -95,3 +95,29 @@ check-fault-ir-share:
 	test "$$(tail -n 1 build/checks_fault/ir/ir_share.log)" = "ir share: FAIL"
 	grep -q '^ir share: VDD .* over$$' build/checks_fault/ir/ir_share.log
 	@echo "check-fault-ir-share: the IR sharing check failed on 3.17% as it should"
+
+# Flat timing across the hierarchy
+.PHONY: check-flat-timing check-fault-flat-timing
+FLAT_TOP_NETLIST ?= build/ctb_top/6_final.v
+FLAT_TOP_SPEF ?= build/ctb_top/6_final.spef
+FLAT_PORT_NETLIST ?= build/ctb_port/6_final.v
+FLAT_PORT_SPEF ?= build/ctb_port/6_final.spef
+FLAT_ESTIMATE_DB ?=
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+  FLAT_ESTIMATE_DB=$(FLAT_ESTIMATE_DB)
+
+# Time the top with each partition's netlist and parasitics under its instance, in both modes at SS, TT and FF
+# FLAT_ESTIMATE_DB=build/ctb_top/3_place.odb times a placed top on estimated parasitics while the top is not routed,
+# and the check then fails whatever the slack.
+check-flat-timing:
+	$(FLAT_INPUTS) FLAT_PORT_SPEFS="$(FLAT_PORT_SPEF)" bash checks/flat_timing.sh
+
+# Show that the flat timing check fails when one partition's SPEF does not match its netlist
+check-fault-flat-timing:
+	FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) bash checks/faults/flat_spef.sh
+	! $(FLAT_INPUTS) FLAT_OUT=build/checks_fault/flat_timing FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_PORT_SPEFS="$(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) build/checks_fault/flat_timing/ctb_port_stale.spef $(FLAT_PORT_SPEF)" \
+	  bash checks/flat_timing.sh
+	grep -q '^flat timing func SS: over  u_port2 .* annotated 0 drivers' build/checks_fault/flat_timing/flat_timing_func_SS.log
+	grep -q '^flat timing func SS: over  u_port2 .* drivers with a load have no parasitics' build/checks_fault/flat_timing/flat_timing_func_SS.log
+	@echo "check-fault-flat-timing: the flat timing check failed on the stale SPEF of u_port2 as it should"

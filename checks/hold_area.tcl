@@ -181,9 +181,36 @@ dict for {source entry} $by_source {
     $count $sum $share $budget [expr {$share > $budget ? " over its budget" : ""}]]
 }
 
+# Report the corners of each hold repair from the stage logs
+# One repair with several corners loaded inserts each cell for the worst of them, and the database records no corner
+# for a cell, so the figures are given for the corners repaired together and not split.
+set repairs 0
+foreach stage {4_cts 4_cts_shift 5_route 6_final} {
+  set log build/$block/logs/$stage.log
+  set mode [expr {[string match *_shift $stage] ? "shift" : "func"}]
+  if {![file exists $log]} {
+    continue
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set corners {}
+  foreach {line corner} [regexp -all -inline -line {^clock \S+\s+corner (\S+)} $text] {
+    if {$corner ni $corners} {
+      lappend corners $corner
+    }
+  }
+  foreach {line count} [regexp -all -inline -line {RSZ-0032\] Inserted (\d+) hold buffers} $text] {
+    incr repairs
+    set loaded [expr {[llength $corners] ? "with corners [join $corners {, }] loaded together" : "with its corners not named in the log"}]
+    puts "hold area: $log: one hold repair in $mode inserted $count buffers $loaded"
+  }
+}
+if {$repairs == 0} {
+  puts "hold area: no hold repair found in the stage logs of build/$block, so the corners are not known"
+}
+
 # Judge the total
-# Hold repair runs with the slow and fast corners loaded together, and the database records no corner for a cell, so the figure covers both.
-puts "hold area: corner of the repair not recorded, figures cover SS and FF repaired together"
 set share [expr {100.0 * $total / $cell_area}]
 puts [format "hold area: total %.1f um2, %.2f%% of standard-cell area (at most %.0f%%)" $total $share $limit_pct]
 if {$share > $limit_pct} {

@@ -2,11 +2,12 @@ Own checks on the clock-tree and placed databases
 =================================================
 
 The project's own scripts measure the targets that the sign-off command does
-not: clock insertion and skew by level and across the hierarchy, hold-fixing
-area by source, the SLVT share, the idle to full-load power ratio and the
-sharing of the IR drop between the levels. This record gives their first
-figures. None of them is a sign-off figure: the partition had a clock tree
-(``4_cts``) with placement parasitics, and the top was placed
+not: clock insertion and skew by level and across the hierarchy, flat timing
+across the hierarchy, hold-fixing area by source, the SLVT share, the idle to
+full-load power ratio and the sharing of the IR drop between the levels. This
+record gives their first figures. None of them is a sign-off figure: the
+partition had a clock tree (``4_cts``) with placement parasitics, or for flat
+timing its routed database (``6_final``), and the top was placed
 (``3_place``) without a tree, hold repair or routing.
 
 You run each check with make from the repository root. Each prints its
@@ -25,6 +26,12 @@ progress and ends with a line that reads PASS or FAIL, and each has a
      - insertion and skew at register clock pins, in ``func`` and ``shift``
        at SS and FF, one corner per OpenROAD session; at the top also
        ``core_clk`` across the hierarchy
+   * - ``check-flat-timing``
+     - ``checks/flat_timing.sh``, ``flat_timing.tcl``, ``flat_estimate.tcl``
+     - setup and hold in ``func`` and ``shift`` at SS, TT and FF, one OpenSTA
+       session each, on the top's netlist with the partition's netlist and
+       SPEF under each instance; ``core_clk`` insertion and skew over every
+       register of both levels, and each partition's ``core_clk`` pin arrival
    * - ``check-hold-area BLOCK=...``
      - ``checks/hold_area.tcl``
      - area of the cells that hold repair inserted (named ``hold<N>``), by
@@ -77,9 +84,22 @@ Results
      - ``ctb_top`` ``3_place``
      - no tree
      - fail
+   * - flat setup and hold, ``func`` and ``shift``, SS, TT and FF
+     - ``ctb_port`` ``6_final`` under a ``ctb_top`` ``3_place`` with
+       estimated wires (development figures)
+     - setup -9,984.7 ps and hold -11,692.6 ps at SS in ``func``
+     - 0 ps, fail
+   * - ``core_clk`` across the hierarchy, flat, SS
+     - as above (development figures)
+     - insertion mean 5,317.7 ps, max 12,744.6 ps, skew 12,235.5 ps
+     - 595 ps, 100 ps, fail
    * - hold-fixing area
      - ``ctb_port`` ``4_cts``
      - 2,947 cells, 300.8 um2, 7.53%
+     - 8%, pass
+   * - hold-fixing area
+     - ``ctb_port`` ``6_final``
+     - 2,947 cells, 300.8 um2, 7.52%
      - 8%, pass
    * - hold-fixing area
      - ``ctb_top`` ``3_place``
@@ -120,6 +140,180 @@ which the lockup latches cover. The constraints set no
 a printed line. The hierarchy mode, which adds each partition's own arrivals
 (recorded by the partition's ``func`` run) to the top's arrival at its
 ``core_clk`` pin, stops with "no clock tree at the top" until the top has one.
+
+Flat timing
+-----------
+
+``checks/flat_timing.sh`` runs one OpenSTA session (``sta``, two threads) for
+each mode and corner, since one session with several corners mixes their
+clock latencies. Each session reads the kit's Liberty for its corner in the
+threshold voltages that the netlists use, and the typical SRAM views, which
+the constraints derate by 10%. It reads the top's netlist and the
+partition's netlist and links ``ctb_top``, so that each of ``u_port0`` to
+``u_port3`` is the partition's netlist and not its timing model. It then
+reads the top's SPEF, the partition's SPEF under each instance
+(``read_spef -path``) and the top's constraints for the mode, with the clocks
+propagated.
+
+The top's constraints see each partition as a timing model, so two settings
+are added in the session. In ``func``, the crossings between ``rx_clkN`` and
+``core_clk`` inside partition N are bounded to one core period without a hold
+check, as the partition's own constraints bound them. In ``shift``, the scan
+enable is freed, because OpenSTA passes no clock edge through an ICG whose SE
+is held at 1, which left about 9,300 endpoints behind the clock gates untimed.
+Only the SE pins are then unconstrained.
+
+A session fails on any of the following:
+
+- negative setup or hold slack
+- in ``func``, ``core_clk`` insertion over 595 ps, or skew over 100 ps, over
+  every register of the top and the four partitions together
+- a missing file, a cell without a timing view (taps, fill and decap aside),
+  or a partition instance that did not link to the netlist
+- a SPEF that annotates no driver, or any driver with a load left without
+  parasitics
+- a stop without its own verdict (a Tcl error, a crash, or 30 minutes)
+
+Each SPEF's count of annotated drivers is printed as it is read. Drivers
+without a load are left out of the count, because they get no net in a SPEF
+(spare tree leaves, the tree's load cells and unconnected placement buffers,
+244 of them). The last line is ``flat timing: PASS`` or ``flat timing:
+FAIL``.
+
+The inputs are make variables, whose defaults are the final databases. ASAP7
+has one set of extraction rules, so one SPEF for each level serves every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/ctb_top/6_final.v``
+   * - ``FLAT_TOP_SPEF``
+     - ``build/ctb_top/6_final.spef``
+   * - ``FLAT_PORT_NETLIST``
+     - ``build/ctb_port/6_final.v``
+   * - ``FLAT_PORT_SPEF``
+     - ``build/ctb_port/6_final.spef``
+   * - ``FLAT_ESTIMATE_DB``
+     - empty
+
+Until the top is routed, you can run
+``make check-flat-timing FLAT_ESTIMATE_DB=build/ctb_top/3_place.odb``.
+OpenROAD then writes the top's netlist and its placement estimate of the
+wires (``estimate_parasitics -placement -spef_file``), and every session on
+them fails with "the top's parasitics are estimated from placement, not
+extracted", whatever its slack.
+
+Development figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures below come from such a run: the routed partition
+(``build/ctb_port/6_final``) under each instance of the placed top
+(``build/ctb_top/3_place``), which has no clock tree, no hold repair and
+estimated wires. They show that the check runs end to end, not the timing of
+the design. The top's SPEF annotated 48,351 drivers and the partition's
+21,850 under each instance, and no driver with a load was left without
+parasitics. A session took 1.5 to 3 minutes and 2.7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - hold TNS (ns)
+   * - ``func``
+     - SS
+     - -9,984.7
+     - -33,938
+     - -11,692.6
+     - -47,923
+   * - ``func``
+     - TT
+     - -5,485.7
+     - -14,721
+     - -7,018.8
+     - -35,881
+   * - ``func``
+     - FF
+     - -3,561.0
+     - -5,805
+     - -4,974.8
+     - -28,714
+   * - ``shift``
+     - SS
+     - -1,652.3
+     - -384
+     - -10,034.7
+     - -47,742
+   * - ``shift``
+     - TT
+     - -623.2
+     - -1.7
+     - -5,563.7
+     - -35,683
+   * - ``shift``
+     - FF
+     - -8.2
+     - -0.008
+     - -3,467.3
+     - -28,527
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` in ``func``
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_port0`` pin
+     - 2,488.3
+     - 2,163.4
+     - 2,062.3
+   * - ``u_port1`` pin
+     - 2,790.7
+     - 2,450.5
+     - 2,342.2
+   * - ``u_port2`` pin
+     - 2,933.1
+     - 2,586.3
+     - 2,474.9
+   * - ``u_port3`` pin
+     - 3,001.0
+     - 2,651.2
+     - 2,538.7
+   * - insertion mean, 28,485 registers
+     - 5,317.7
+     - 3,936.0
+     - 3,244.8
+   * - insertion max
+     - 12,744.6
+     - 8,579.2
+     - 6,521.6
+   * - skew
+     - 12,235.5
+     - 8,298.3
+     - 6,298.0
+
+The top's ``core_clk`` is still one unbuffered net behind its root mux and
+gate, so its 8,589 registers see 0.5 to 12.7 ns at SS, and every figure is
+set by that net. A pin's arrival is taken at the first cell inside the
+partition. From the pin, the partition's tree takes 1.52 to 1.71 ns to its
+registers at SS, against 0.31 ns when the partition is timed alone, because
+the pin sees the slew of the unbuffered net. The worst paths at SS were::
+
+  flat timing func SS: worst setup path u_read_sequencer.fifo_entry[742]$_DFF_P_/QN to u_lane_merge.phase[0]$_SDFF_PN0_/SI, slack -9984.7 ps
+  flat timing func SS: worst hold  path scan_lockup_5_start/Q to u_read_sequencer.fifo_entry[2157]$_DFF_P_/SI, slack -11692.6 ps
+  flat timing shift SS: worst setup path u_read_sequencer.xe_tdata[503]$_DFF_P_/QN to xe_tdata[503], slack -1652.3 ps
+  flat timing shift SS: worst hold  path u_lane_merge.beat_turn[1]$_SDFF_PN0_/QN to u_read_sequencer.fifo_entry[1297]$_DFF_P_/SI, slack -10034.7 ps
+
+No flat figure of the design exists until the top has its final database
+(``build/ctb_top/6_final.v`` and ``6_final.spef``).
 
 Hold-fixing area
 ----------------
@@ -167,10 +361,19 @@ that it serves.
      - 7.53%
      - 8%
 
-The total passes, but scan shift takes more than twice its budget. The
-earlier tree of the partition had 3,643 hold cells (9.53%, of which 8.67% on
-scan shift). The repair runs with SS and FF loaded together, and the database
-records no corner for a cell, so the figures cover both corners.
+The routed partition (``6_final``) has the same 2,947 cells, 7.52% of its
+standard-cell area. The total passes, but scan shift takes more than twice
+its budget. The earlier tree of the partition had 3,643 hold cells (9.53%,
+of which 8.67% on scan shift).
+
+The flow repairs hold once after the tree, with SS and FF loaded together,
+and the database records no corner for a cell, so the figures cover both
+corners and are not split by corner. TT is not loaded in that repair, and
+flat timing checks hold there. The check reads each repair from the stage
+logs (``4_cts``, a shift-mode ``4_cts_shift`` where the block asks for one,
+``5_route`` and ``6_final``) and prints its mode and the corners loaded::
+
+  hold area: build/ctb_port/logs/4_cts.log: one hold repair in func inserted 2947 buffers with corners SS, FF loaded together
 
 Idle power ratio
 ----------------
@@ -235,6 +438,10 @@ Faults
    * - ``check-fault-clocks``
      - four ``HB4xp67`` ahead of one receive register's clock pin
      - ``rx_clk`` skew 368.6 ps, fail
+   * - ``check-fault-flat-timing``
+     - ``u_port2`` given the partition's SPEF with every mapped name renamed
+     - ``u_port2`` SPEF annotated 0 drivers, 22,531 drivers with a load
+       without parasitics, fail before timing
    * - ``check-fault-hold-area``
      - two ``hold<N>`` cells ahead of each SRAM write data and address pin
      - SRAM pins 1.44%, total 8.84%, fail

@@ -1,0 +1,328 @@
+# Flat timing across the hierarchy
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set label "flat timing $mode $corner"
+set partitions {u_port0 u_port1 u_port2 u_port3}
+set insertion_limit 595.0
+set skew_limit 100.0
+set failures {}
+
+proc fail {reason} {
+  global label
+  puts "$label: $reason"
+  puts "$label: FAIL"
+  exit 1
+}
+
+proc judge {ok text} {
+  global label failures
+  if {$ok} {
+    puts "$label: ok    $text"
+  } else {
+    puts "$label: over  $text"
+    lappend failures $text
+  }
+}
+
+# Check the inputs
+if {$mode ni {func shift}} {
+  fail "unknown mode $mode (func or shift)"
+}
+if {$corner ni {SS TT FF}} {
+  fail "unknown corner $corner (SS, TT or FF)"
+}
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set port_netlist $::env(FLAT_PORT_NETLIST)
+set port_spefs $::env(FLAT_PORT_SPEFS)
+if {[llength $port_spefs] == 1} {
+  set port_spefs [lrepeat [llength $partitions] $port_spefs]
+}
+if {[llength $port_spefs] != [llength $partitions]} {
+  fail "FLAT_PORT_SPEFS names [llength $port_spefs] files, give one for all partitions or one for each"
+}
+set sdc constraints/ctb_top.$mode.sdc
+foreach file [list $top_netlist $top_spef $port_netlist {*}$port_spefs $sdc] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+  }
+}
+set estimated [expr {[info exists ::env(FLAT_ESTIMATED)] && $::env(FLAT_ESTIMATED)}]
+
+# Read the kit's Liberty at the corner, in every threshold voltage that the netlists use
+# Standard cells come first, so that ps and fF are the units of the constraints.
+suppress_msg 1212
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set vt_list {}
+foreach netlist [list $top_netlist $port_netlist] {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  foreach {tag vt} {R RVT L LVT SL SLVT} {
+    if {[regexp "_ASAP7_75t_$tag\\M" $text] && $vt ni $vt_list} {
+      lappend vt_list $vt
+    }
+  }
+}
+unset text
+puts "$label: cells in [join $vt_list {, }]"
+foreach vt $vt_list {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# Read the SRAM views, which exist only at the typical corner
+# The constraints derate them by 10% instead.
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# Link the top with the partition's netlist under each of its instances
+# The partition's views are not read, so that each instance links to the netlist and not to a timing model.
+puts "$label: top $top_netlist, partition $port_netlist"
+read_verilog $top_netlist
+read_verilog $port_netlist
+if {![link_design ctb_top]} {
+  fail "the netlists do not link as ctb_top"
+}
+foreach instance $partitions {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq ""} {
+    fail "the top has no instance $instance"
+  }
+  if {![get_property $cell is_hierarchical]} {
+    fail "$instance is a [get_property $cell ref_name] cell, not linked to the partition's netlist"
+  }
+}
+
+# Refuse any cell without a timing view, other than taps, fill and decap
+set missing [dict create]
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  set reference [get_property $cell ref_name]
+  if {![dict exists $missing $reference]} {
+    dict set missing $reference [expr {[get_lib_cells -quiet */$reference] eq ""
+      && ![regexp {^(TAPCELL|FILLER|DECAP)} $reference]}]
+  }
+  if {[dict get $missing $reference]} {
+    fail "[get_full_name $cell] is a $reference, which has no timing view"
+  }
+}
+
+# Annotate the parasitics, the partition's at each instance
+# Each SPEF must annotate drivers, and no driver with a load may be left without parasitics.
+proc unannotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    fail "report_parasitic_annotation printed no count"
+  }
+  return $count
+}
+
+set before [unannotated]
+puts "$label: $before drivers before parasitics"
+read_spef $top_spef
+set after [unannotated]
+puts [format "%s: %-8s %s annotated %d drivers" $label top $top_spef [expr {$before - $after}]]
+if {$after == $before} {
+  fail "$top_spef annotated no driver of the top"
+}
+foreach instance $partitions spef $port_spefs {
+  set before $after
+  read_spef -path $instance $spef
+  set after [unannotated]
+  judge [expr {$after < $before}] [format "%-8s %s annotated %d drivers" $instance $spef [expr {$before - $after}]]
+}
+
+# Count the drivers still without parasitics by level, leaving out outputs without a load
+# Dangling outputs (spare clock tree leaves, the tree's load cells and placement buffers left unconnected) get no net in a SPEF.
+proc has_no_load {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  if {[get_property $pin direction] ne "output" || $vertex eq "" || $vertex eq "NULL"} {
+    return 0
+  }
+  set edges [$vertex out_edge_iterator]
+  set loads 0
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      incr loads
+    }
+  }
+  $edges finish
+  return [expr {$loads == 0}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set bare [dict create top 0 {*}[concat {*}[lmap instance $partitions {list $instance 0}]]]
+set dangling 0
+set examples {}
+foreach line [split $report \n] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [string match Found* $pin_name]} {
+    continue
+  }
+  set pin [lindex [get_pins -quiet $pin_name] 0]
+  if {$pin ne "" && [has_no_load $pin]} {
+    incr dangling
+    continue
+  }
+  set level top
+  regexp {^(u_port\d)/} $pin_name -> level
+  if {![dict exists $bare $level]} {
+    set level top
+  }
+  dict incr bare $level
+  if {[llength $examples] < 10} {
+    lappend examples $pin_name
+  }
+}
+puts "$label: $dangling unannotated drivers have no load and are left out"
+dict for {level count} $bare {
+  judge [expr {$count == 0}] [format "%-8s %d drivers with a load have no parasitics" $level $count]
+}
+foreach pin_name $examples {
+  puts "$label: note  no parasitics at $pin_name"
+}
+if {[tcl::mathop::+ {*}[dict values $bare]] > 1000} {
+  fail "the parasitics do not match the netlists, so the session stops before timing"
+}
+
+# Read the top's constraints for the mode with the tree built
+set ::clock_tree_built 1
+puts "$label: constraints $sdc"
+read_sdc $sdc
+
+# Free the scan enable in shift
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which left about 9,300 endpoints behind the clock
+# gates untimed in shift. Only the SE pins are then unconstrained, since the scan enable has no input delay.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_enable]
+}
+
+# Bound each link's crossings inside its partition
+# The partition's constraints bound every crossing between rx_clk and core_clk to one core period and drop its hold
+# check, because each passes a synchronizer or is read behind one. The top's constraints see the partition as a
+# timing model and carry no such bound, so it is set again here on each link's clock.
+if {$mode eq "func"} {
+  foreach link {0 1 2 3} {
+    set rx [get_clocks rx_clk$link]
+    set core [get_clocks core_clk]
+    set_max_delay 1000 -ignore_clock_latency -from $rx -to $core
+    set_max_delay 1000 -ignore_clock_latency -from $core -to $rx
+    set_false_path -hold -from $rx -to $core
+    set_false_path -hold -from $core -to $rx
+  }
+}
+
+# Report setup and hold, with the path to the worst endpoint of each
+# The path is found from the worst endpoint, because a group listing can leave out a max_delay path into a clock gate.
+puts "$label: timing"
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  judge [expr {$worst >= 0.0}] [format "%-8s WNS %9.1f ps  TNS %12.1f ps" $check $worst $total]
+  set vertex [sta::worst_slack_vertex $side]
+  if {$vertex eq "" || $vertex eq "NULL"} {
+    continue
+  }
+  set endpoint [$vertex pin]
+  set paths [lsort -real -index 0 [lmap path [find_timing_paths -path_delay $side -to $endpoint] {
+    list [get_property $path slack] $path
+  }]]
+  if {[llength $paths]} {
+    lassign [lindex $paths 0] slack path
+    puts [format "%s: worst %-5s path %s to %s, slack %.1f ps" $label $check \
+      [get_full_name [get_property $path startpoint]] [get_full_name $endpoint] $slack]
+  }
+  report_checks -path_delay $side -to $endpoint -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+# Measure core_clk at every register of the top and of the partitions
+# Arrivals are taken midway between early and late with the derates removed, because insertion and skew are nominal figures.
+if {$mode eq "func"} {
+  unset_timing_derate
+  set by_level [dict create]
+  set all_times {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(DFF|SDF)} $reference]} {
+      continue
+    }
+    set edge [expr {[regexp {^(DFFL|SDFL)} $reference] ? "fall" : "rise"}]
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+      fail "register clock pin $pin_name has no core_clk arrival"
+    }
+    set time [expr {($late + $early) / 2.0}]
+    set level top
+    regexp {^(u_port\d)/} $pin_name -> level
+    dict lappend by_level $level $time
+    lappend all_times $time
+  }
+  if {![llength $all_times]} {
+    fail "core_clk reaches no register"
+  }
+  foreach level [concat top $partitions] {
+    if {![dict exists $by_level $level]} {
+      fail "core_clk reaches no register of $level"
+    }
+  }
+
+  # Give each partition's core_clk pin its arrival, at the partition's first cells
+  foreach instance $partitions {
+    set times {}
+    foreach load [get_pins -quiet -of_objects [get_nets $instance/core_clk] -filter "direction == input"] {
+      set late [get_property $load arrival_max_rise]
+      set early [get_property $load arrival_min_rise]
+      if {[string is double -strict $late] && [string is double -strict $early]} {
+        lappend times [expr {($late + $early) / 2.0}]
+      }
+    }
+    if {![llength $times]} {
+      fail "$instance/core_clk has no arrival"
+    }
+    set pin_time [tcl::mathfunc::min {*}$times]
+    set register_times [dict get $by_level $instance]
+    set low [tcl::mathfunc::min {*}$register_times]
+    set high [tcl::mathfunc::max {*}$register_times]
+    set mean [expr {[tcl::mathop::+ {*}$register_times] / double([llength $register_times])}]
+    puts [format "%s: %-8s core_clk pin %6.1f ps, %5d registers %6.1f to %6.1f ps (mean %6.1f, %6.1f ps inside)" \
+      $label $instance $pin_time [llength $register_times] $low $high $mean [expr {$mean - $pin_time}]]
+  }
+  set register_times [dict get $by_level top]
+  puts [format "%s: %-8s %5d registers %6.1f to %6.1f ps (mean %6.1f)" $label top [llength $register_times] \
+    [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] \
+    [expr {[tcl::mathop::+ {*}$register_times] / double([llength $register_times])}]]
+
+  # Judge insertion and skew across the hierarchy
+  set low [tcl::mathfunc::min {*}$all_times]
+  set high [tcl::mathfunc::max {*}$all_times]
+  set mean [expr {[tcl::mathop::+ {*}$all_times] / double([llength $all_times])}]
+  judge [expr {$high <= $insertion_limit}] [format "core_clk %d registers  insertion mean %.1f max %.1f ps (at most %.0f)" \
+    [llength $all_times] $mean $high $insertion_limit]
+  judge [expr {$high - $low <= $skew_limit}] [format "core_clk %d registers  skew %.1f ps (at most %.0f)" \
+    [llength $all_times] [expr {$high - $low}] $skew_limit]
+}
+
+# Give the verdict
+# Estimated parasitics serve development only, so a session on them never passes.
+if {$estimated} {
+  puts "$label: the top's parasitics are estimated from placement, not extracted"
+  lappend failures "estimated parasitics"
+}
+if {[llength $failures]} {
+  puts "$label: [llength $failures] targets missed"
+  puts "$label: FAIL"
+  exit 1
+}
+puts "$label: PASS"
