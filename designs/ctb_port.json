@@ -67,6 +67,7 @@
       "+test=frames",
       "+test=overflow",
       "+test=rx_reset",
+      "+test=rx_reset +start_delay=16",
       "+test=errors",
       "+test=timeout",
       "+test=registers",

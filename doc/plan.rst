@@ -789,7 +789,10 @@ Review.
      - each receive reset at each beat position, with and without
        ``rx_clkN``, swept over 0 to 47 core cycles after a packet's last
        beat, MAC beats running on through the reset, packets starting early
-       after it, and cancels on one pair of ports while the other is idle
+       after it, cancels on one pair of ports while the other is idle, and a
+       frame that only a cancelled packet's watermark can complete; a second
+       run starts 16 core cycles later (``+start_delay=16``), where a
+       packet's judgement and its port's flush fall within a few cycles
    * - ``errors``
      - bad, truncated, misrouted, late, early and duplicate packets, local
        drops, the late window
@@ -807,12 +810,13 @@ Review.
      - 48 active sources, ``source_count`` and ``timeout_cycles`` written
        during traffic and drains
 
-All eleven runs pass on the RTL with ``SOURCES`` = 64 and take 29 to 38 s
+All twelve runs pass on the RTL with ``SOURCES`` = 64 and take 21 to 38 s
 together, depending on the load of the machine. The ``workload`` run measures
-400.0 Gb/s. The mutant check of the sign-off command catches 26 of 30 mutants
-(18 of 20 in control logic) at the top and 27 of 30 (18 of 20) in the
-partition, and the runs cover 100% of the RTL's lines and 97.8% (partition)
-and 98.9% (top) of its branches. Two scripts of the project
+400.0 Gb/s. The mutant check of the sign-off command catches 27 of 30 mutants
+(18 of 20 in control logic) at the top and 28 of 30 (18 of 20) in the
+partition, and the runs cover 100% of the RTL's lines and 97.9% (partition)
+and 99.0% (top) of its branches (``signoff run --only coverage,mutants`` on the
+pipelined statistics). Two scripts of the project
 cover the rest: ``make check-reset-x`` simulates the RTL in four states and
 fails when a control output is unknown after a reset, and ``make check-scan``
 shifts a pattern through every chain of a placed level.

@@ -18,6 +18,7 @@ package ctb_model_pkg;
   localparam longint VERDICT_CYCLES = 4;
   localparam longint STREAM_CYCLES = 16;
   localparam longint RELEASE_SEEN = 8;
+  localparam longint FLUSH_SEEN = 4;
 
   // decision margins in core cycles
   localparam longint TIME_MARGIN = 16;
@@ -50,8 +51,16 @@ package ctb_model_pkg;
     VERDICT_DUPLICATE,
     VERDICT_LOCAL,
     VERDICT_RECEIVE,
-    VERDICT_VANISHED
+    VERDICT_VANISHED,
+    VERDICT_CANCELLED
   } outcome_t;
+
+  // fate of an undelivered packet near a receive reset of its port
+  typedef enum int {
+    FATE_NORMAL,
+    FATE_JUDGED,
+    FATE_GONE
+  } fate_t;
 
   typedef enum int {
     STATE_FREE,
@@ -171,6 +180,7 @@ package ctb_model_pkg;
     int flush_link[$];
     longint flush_at[$];
     longint stop_at;
+    bit flush_choice[int];
 
     // outputs
     block_t expected[$];
@@ -190,6 +200,8 @@ package ctb_model_pkg;
     int ambiguous;
     string ambiguity[$];
     snapshot_t released[$];
+    int flush_open[$];
+    bit flush_taken[$];
 
     // registers
     bit reg_enable;
@@ -226,10 +238,16 @@ package ctb_model_pkg;
     longint stream_end[PORTS][$];
     longint fifo_commit[PORTS][$];
     longint fifo_release[PORTS][$];
+    int fifo_first[PORTS];
     int fifo_entry[int];
     judgement_t judgements[$];
     release_t releases[$];
     relock_t relocks[$];
+    bit flush_cancelled[$];
+    bit flush_swept[$];
+    int flush_next;
+    int doomed_packet[$];
+    int doomed_flush[$];
 
     function new();
       reset();
@@ -244,8 +262,22 @@ package ctb_model_pkg;
       delivered.delete();
       flush_link.delete();
       flush_at.delete();
+      flush_choice.delete();
       stop_at = NEVER;
       clear_outputs();
+    endfunction
+
+    // the inputs of another model, for a run with other choices
+    function void copy_inputs(ctb_model other);
+      packets = other.packets;
+      writes = other.writes;
+      drain_lo = other.drain_lo;
+      drain_hi = other.drain_hi;
+      delivered = other.delivered;
+      flush_link = other.flush_link;
+      flush_at = other.flush_at;
+      stop_at = other.stop_at;
+      flush_choice = other.flush_choice;
     endfunction
 
     function void clear_outputs();
@@ -257,6 +289,8 @@ package ctb_model_pkg;
       releases.delete();
       relocks.delete();
       fifo_entry.delete();
+      flush_open.delete();
+      flush_taken.delete();
       ambiguous = 0;
       frames_complete = 0;
       frames_timeout = 0;
@@ -387,14 +421,26 @@ package ctb_model_pkg;
     endfunction
 
     // a packet of unsure outcome that was not delivered leaves no trace but its counts
-    function void vanish(int i, longint t);
+    function void vanish(int i, longint t, bit open);
+      outcome[i] = VERDICT_VANISHED;
+      widen(i, open);
+      if (fifo_entry.exists(i)) begin
+        fifo_release[packets[i].link][fifo_entry[i]] = t + RELEASE_SEEN;
+      end
+    endfunction
+
+    // Counts that such a packet may have made. One judged close to a flush may also have
+    // been dropped, so both sides of it allow the same counts.
+    function void widen(int i, bit open);
       int p;
       int s;
       p = packets[i].link;
       s = int'(packets[i].source[5:0]);
-      outcome[i] = VERDICT_VANISHED;
       if (packets[i].source < SOURCES) begin
         accepted_hi[p][s]++;
+        if (open) begin
+          dropped_hi[p][s]++;
+        end
       end
       port_hi[p][DROP_DISABLED]++;
       port_hi[p][DROP_CHANNEL_GROUP]++;
@@ -403,9 +449,6 @@ package ctb_model_pkg;
         port_hi[p][RX_BAD_HEADER]++;
         port_hi[p][RX_LENGTH]++;
         port_hi[p][RX_MAC_ERROR]++;
-      end
-      if (fifo_entry.exists(i)) begin
-        fifo_release[p][fifo_entry[i]] = t + RELEASE_SEEN;
       end
     endfunction
 
@@ -552,6 +595,24 @@ package ctb_model_pkg;
       return j.verdict;
     endfunction
 
+    // first judgement at or after t, since judgements are kept in time order
+    function int first_judgement(longint t);
+      int lo;
+      int hi;
+      lo = 0;
+      hi = judgements.size();
+      while (lo < hi) begin
+        int mid;
+        mid = (lo + hi) / 2;
+        if (judgements[mid].t < t) begin
+          lo = mid + 1;
+        end else begin
+          hi = mid;
+        end
+      end
+      return lo;
+    endfunction
+
     // A judgement on another port close to a relock could have come first. Flag it when
     // the swap would change accept into drop or back; a release trigger cannot move.
     function void check_relocks();
@@ -560,7 +621,8 @@ package ctb_model_pkg;
         trigger[releases[r].trigger] = 1'b1;
       end
       foreach (relocks[r]) begin
-        foreach (judgements[n]) begin
+        for (int n = first_judgement(relocks[r].t - ORDER_MARGIN); n < judgements.size() && judgements[n].t <= relocks[r].t + ORDER_MARGIN;
+             n++) begin
           judgement_t j;
           int d;
           bit accepted;
@@ -739,9 +801,13 @@ package ctb_model_pkg;
         count_receive(i, RX_BAD_HEADER);
         return;
       end
+      // skip the packets released well before, which stay released
+      while (fifo_first[p] < fifo_commit[p].size() && fifo_release[p][fifo_first[p]] <= packets[i].t_head - TIME_MARGIN) begin
+        fifo_first[p]++;
+      end
       occupied = 0;
       unsure = 0;
-      for (int n = 0; n < fifo_commit[p].size(); n++) begin
+      for (int n = fifo_first[p]; n < fifo_commit[p].size(); n++) begin
         if (fifo_commit[p][n] < packets[i].t_head) begin
           if (fifo_release[p][n] > packets[i].t_head + TIME_MARGIN) begin
             occupied++;
@@ -771,6 +837,97 @@ package ctb_model_pkg;
       endcase
     endfunction
 
+    // first receive reset of a port that can still meet a judgement at t
+    function int next_flush(int p, longint t);
+      for (int n = flush_next; n < flush_at.size(); n++) begin
+        if (flush_link[n] == p && flush_at[n] + FLUSH_SEEN + ORDER_MARGIN >= t) begin
+          return n;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The top judges a port until it sees the flush, FLUSH_SEEN cycles after the receive
+    // reset, and cancels the accepted packets after that. An uncertain packet that was not
+    // delivered was therefore judged when the model offers it well before the flush, and
+    // never offered well after it. Within ORDER_MARGIN of the flush either can be true, and
+    // so can both for a packet that the receive side may have lost: the run takes the side
+    // given in flush_choice, else the nearer one, and lists the packet.
+    function fate_t flush_fate(int i, int p, longint t, output int n, output bit open);
+      longint seen_at;
+      bit taken;
+      bit listed;
+      n = next_flush(p, t);
+      open = 1'b0;
+      if (is_delivered(i)) begin
+        return FATE_NORMAL;
+      end
+      if (!packets[i].uncertain) begin
+        return (n >= 0 && t >= flush_at[n]) ? FATE_GONE : FATE_NORMAL;
+      end
+      if (n < 0) begin
+        return FATE_GONE;
+      end
+      seen_at = flush_at[n] + FLUSH_SEEN;
+      if (seen_at > t + VERDICT_CYCLES + 2 * STREAM_CYCLES + ORDER_MARGIN) begin
+        return FATE_GONE;
+      end
+      if (t < seen_at - ORDER_MARGIN && !packets[i].uncertain_rx) begin
+        return FATE_JUDGED;
+      end
+      taken = flush_choice.exists(i) ? flush_choice[i] : (t <= seen_at);
+      open = 1'b1;
+      listed = 1'b0;
+      foreach (flush_open[o]) begin
+        listed |= (flush_open[o] == i);
+      end
+      if (!listed) begin
+        flush_open.push_back(i);
+        flush_taken.push_back(taken);
+      end
+      return taken ? FATE_JUDGED : FATE_GONE;
+    endfunction
+
+    // a port's counter counts a packet judged well ahead of the receive reset
+    function bit counted_before(fate_t fate, int n, longint t);
+      return fate != FATE_JUDGED || t + ORDER_MARGIN < flush_at[n];
+    endfunction
+
+    // A cancel clears the presence bit, also of a released frame, and leaves the watermark.
+    function void cancel_packet(int i, longint t);
+      int k;
+      int s;
+      k = int'(packets[i].frame[1:0]);
+      s = int'(packets[i].source[5:0]);
+      outcome[i] = VERDICT_CANCELLED;
+      if (slot_state[k] != STATE_FREE && slot_frame[k] == packets[i].frame && slot_packet[k][s] == i) begin
+        slot_packet[k][s] = -1;
+      end
+      foreach (released[r]) begin
+        if (released[r].packet[s] == i) begin
+          snapshot_t shot;
+          shot = released[r];
+          shot.packet[s] = -1;
+          released[r] = shot;
+        end
+      end
+      if (fifo_release[packets[i].link][fifo_entry[i]] > t + RELEASE_SEEN) begin
+        fifo_release[packets[i].link][fifo_entry[i]] = t + RELEASE_SEEN;
+      end
+    endfunction
+
+    // cancel what the port had accepted once the top sees its flush
+    function void cancel_flushed(int n, longint t);
+      for (int d = doomed_packet.size() - 1; d >= 0; d--) begin
+        if (doomed_flush[d] == n) begin
+          cancel_packet(doomed_packet[d], t);
+          doomed_packet.delete(d);
+          doomed_flush.delete(d);
+        end
+      end
+      stream_end[flush_link[n]].delete();
+    endfunction
+
     // A receive reset empties the port, including a head that waits for its slot.
     function void flush_port(int p, longint t);
       int kept[$];
@@ -781,7 +938,7 @@ package ctb_model_pkg;
           head_kept |= (n == 0);
           kept.push_back(queue[p][n]);
         end else begin
-          vanish(queue[p][n], t);
+          vanish(queue[p][n], t, 1'b0);
         end
       end
       queue[p] = kept;
@@ -797,6 +954,9 @@ package ctb_model_pkg;
       bit unsure;
       outcome_t v;
       int s;
+      int n;
+      bit open;
+      fate_t fate;
       if (queue[p].size() == 0 || port_next[p] > t) begin
         return;
       end
@@ -811,20 +971,22 @@ package ctb_model_pkg;
         return;
       end
       s = int'(packets[i].source[5:0]);
+      fate = flush_fate(i, p, t, n, open);
+      if (fate == FATE_GONE) begin
+        void'(queue[p].pop_front());
+        head_offered[p] = 1'b0;
+        vanish(i, t, open);
+        port_next[p] = t + 1;
+        return;
+      end
       if (!head_offered[p]) begin
-        if (packets[i].uncertain && !is_delivered(i)) begin
-          void'(queue[p].pop_front());
-          vanish(i, t);
-          port_next[p] = t + 1;
-          return;
-        end
         cause = local_check(packets[i], t, unsure);
         if (cause == -2) begin
           if (is_delivered(i)) begin
             cause = -1;
           end else begin
             void'(queue[p].pop_front());
-            vanish(i, t);
+            vanish(i, t, open);
             port_next[p] = t + 1;
             return;
           end
@@ -832,7 +994,13 @@ package ctb_model_pkg;
         if (cause >= 0) begin
           void'(queue[p].pop_front());
           outcome[i] = VERDICT_LOCAL;
-          count_port(p, cause);
+          if (open) begin
+            widen(i, open);
+          end else if (counted_before(fate, n, t)) begin
+            count_port(p, cause);
+          end else begin
+            port_hi[p][cause]++;
+          end
           fifo_release[p][fifo_entry[i]] = t + 2 + RELEASE_SEEN;
           port_next[p] = t + 2;
           return;
@@ -850,8 +1018,14 @@ package ctb_model_pkg;
       port_next[p] = t + VERDICT_CYCLES;
       if (v == VERDICT_ACCEPT) begin
         longint finish;
-        accepted_lo[p][s]++;
-        accepted_hi[p][s]++;
+        if (open) begin
+          widen(i, open);
+        end else begin
+          accepted_hi[p][s]++;
+          if (counted_before(fate, n, t)) begin
+            accepted_lo[p][s]++;
+          end
+        end
         finish = t + VERDICT_CYCLES + STREAM_CYCLES;
         if (stream_end[p].size() > 0 && stream_end[p][$] + STREAM_CYCLES > finish) begin
           finish = stream_end[p][$] + STREAM_CYCLES;
@@ -859,11 +1033,28 @@ package ctb_model_pkg;
         stream_end[p].push_back(finish);
         fifo_release[p][fifo_entry[i]] = finish + RELEASE_SEEN;
       end else begin
-        dropped_lo[p][s]++;
-        dropped_hi[p][s]++;
+        if (open) begin
+          widen(i, open);
+        end else begin
+          dropped_hi[p][s]++;
+          if (counted_before(fate, n, t)) begin
+            dropped_lo[p][s]++;
+          end
+        end
         fifo_release[p][fifo_entry[i]] = t + 2 + RELEASE_SEEN;
       end
       check_release(t, i);
+
+      // an accepted packet of a flushed port is cancelled, at once if the flush is seen
+      if (v == VERDICT_ACCEPT && fate == FATE_JUDGED) begin
+        if (flush_cancelled[n]) begin
+          void'(stream_end[p].pop_back());
+          cancel_packet(i, t);
+        end else begin
+          doomed_packet.push_back(i);
+          doomed_flush.push_back(n);
+        end
+      end
     endfunction
 
     // judgements that a release close by in time may have turned
@@ -876,7 +1067,7 @@ package ctb_model_pkg;
         if (releases[r].by_timeout) begin
           from = releases[r].t - releases[r].window - TIME_MARGIN;
         end
-        foreach (judgements[n]) begin
+        for (int n = first_judgement(from); n < judgements.size() && judgements[n].t <= to; n++) begin
           if (judgements[n].t >= from && judgements[n].t <= to && judgements[n].packet != releases[r].trigger &&
               !packets[judgements[n].packet].swept) begin
             int d;
@@ -899,6 +1090,45 @@ package ctb_model_pkg;
           end
         end
       end
+    endfunction
+
+    // same stream, counters and final state as another run
+    function bit same_outcome(ctb_model other);
+      if (expected.size() != other.expected.size() || frames_complete != other.frames_complete ||
+          frames_timeout != other.frames_timeout || blocks_missing != other.blocks_missing ||
+          frames_drained != other.frames_drained || final_base != other.final_base ||
+          final_locked != other.final_locked || ambiguous != other.ambiguous) begin
+        return 1'b0;
+      end
+      if (released.size() != other.released.size()) begin
+        return 1'b0;
+      end
+
+      // the stream follows from the packet of each block
+      foreach (released[r]) begin
+        if (released[r].frame != other.released[r].frame || released[r].count != other.released[r].count) begin
+          return 1'b0;
+        end
+        for (int s = 0; s < released[r].count; s++) begin
+          if (released[r].packet[s] != other.released[r].packet[s]) begin
+            return 1'b0;
+          end
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          if (accepted_lo[p][s] != other.accepted_lo[p][s] || accepted_hi[p][s] != other.accepted_hi[p][s] ||
+              dropped_lo[p][s] != other.dropped_lo[p][s] || dropped_hi[p][s] != other.dropped_hi[p][s]) begin
+            return 1'b0;
+          end
+        end
+        for (int c = 0; c < PORT_COUNTERS; c++) begin
+          if (port_lo[p][c] != other.port_lo[p][c] || port_hi[p][c] != other.port_hi[p][c]) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
     endfunction
 
     // expected stream, channel-major
@@ -934,7 +1164,6 @@ package ctb_model_pkg;
       longint t_last;
       int head_next;
       int write_next;
-      int flush_next;
 
       clear_outputs();
       reg_enable = 1'b0;
@@ -970,6 +1199,7 @@ package ctb_model_pkg;
         fifo_commit[p].delete();
         fifo_release[p].delete();
         commit_next[p] = 0;
+        fifo_first[p] = 0;
         head_offered[p] = 1'b0;
         port_next[p] = 0;
       end
@@ -1000,6 +1230,14 @@ package ctb_model_pkg;
       head_next = 0;
       write_next = 0;
       flush_next = 0;
+      flush_cancelled.delete();
+      flush_swept.delete();
+      doomed_packet.delete();
+      doomed_flush.delete();
+      foreach (flush_at[n]) begin
+        flush_cancelled.push_back(1'b0);
+        flush_swept.push_back(1'b0);
+      end
       for (t = t_first; t <= t_last; t++) begin
         // apply register writes
         while (write_next < writes.size() && writes[write_next].t <= t) begin
@@ -1029,9 +1267,18 @@ package ctb_model_pkg;
           end
         end
 
-        // empty ports at receive resets
-        while (flush_next < flush_at.size() && flush_at[flush_next] <= t) begin
-          flush_port(flush_link[flush_next], t);
+        // cancel and empty ports at receive resets
+        for (int n = flush_next; n < flush_at.size() && flush_at[n] <= t; n++) begin
+          if (!flush_cancelled[n] && t >= flush_at[n] + FLUSH_SEEN) begin
+            cancel_flushed(n, t);
+            flush_cancelled[n] = 1'b1;
+          end
+          if (!flush_swept[n] && t >= flush_at[n] + FLUSH_SEEN + ORDER_MARGIN) begin
+            flush_port(flush_link[n], t);
+            flush_swept[n] = 1'b1;
+          end
+        end
+        while (flush_next < flush_at.size() && flush_swept[flush_next]) begin
           flush_next++;
         end
 

@@ -6,6 +6,7 @@ package ctb_bench_pkg;
 
   localparam int PACKET_BEATS = 9;
   localparam real PACKET_CYCLES = 23.04;
+  localparam int OPEN_LIMIT = 4;
 
   // watermark roles of a source in one frame
   localparam int ROLE_NORMAL = 0;
@@ -97,6 +98,7 @@ package ctb_bench_pkg;
 
     // scoring
     ctb_model model;
+    ctb_model worlds[$];
     longint epoch_begin;
     longint epoch_config;
     int epoch_log[$];
@@ -467,8 +469,12 @@ package ctb_bench_pkg;
       return counter_ticket[$];
     endfunction
 
+    function bit in_range(logic [31:0] data, int lo, int hi);
+      return int'(data) >= lo && int'(data) <= hi;
+    endfunction
+
     function void compare_range(logic [11:0] addr, logic [31:0] data, int lo, int hi, string what);
-      if (int'(data) < lo || int'(data) > hi) begin
+      if (!in_range(data, lo, hi)) begin
         if (lo == hi) begin
           fail($sformatf("%s (register %03h) reads %0d, expected %0d", what, addr, data, lo));
         end else begin
@@ -477,41 +483,91 @@ package ctb_bench_pkg;
       end
     endfunction
 
-    function void compare_counters();
+    // Every counter against one run of the model; with report set, each miss is an error.
+    function int counter_misses(ctb_model m, bit report);
       string names [PORT_COUNTERS] = '{"rx_bad_header", "rx_overflow", "rx_length", "rx_mac_error",
                                        "drop_disabled", "drop_channel_group", "drop_source"};
-      logic [31:0] data;
+      logic [11:0] addr [$];
+      logic [31:0] data [$];
+      int lo [$];
+      int hi [$];
+      string what [$];
+      logic [31:0] status;
+      int misses;
       int n;
       int stride;
+
+      // gather each counter with its expected range
       stride = 2 * sources + PORT_COUNTERS;
       for (int p = 0; p < links; p++) begin
         for (int s = 0; s < sources; s++) begin
-          n = counter_ticket[p * stride + 2 * s];
-          compare_range(12'h400 + 12'h100 * p + 2 * s, results[n], model.accepted_lo[p][s], model.accepted_hi[p][s],
-                        $sformatf("port %0d accepted[%0d]", p, s));
-          n = counter_ticket[p * stride + 2 * s + 1];
-          compare_range(12'h401 + 12'h100 * p + 2 * s, results[n], model.dropped_lo[p][s], model.dropped_hi[p][s],
-                        $sformatf("port %0d dropped[%0d]", p, s));
+          addr.push_back(12'h400 + 12'h100 * p + 2 * s);
+          data.push_back(results[counter_ticket[p * stride + 2 * s]]);
+          lo.push_back(m.accepted_lo[p][s]);
+          hi.push_back(m.accepted_hi[p][s]);
+          what.push_back($sformatf("port %0d accepted[%0d]", p, s));
+          addr.push_back(12'h401 + 12'h100 * p + 2 * s);
+          data.push_back(results[counter_ticket[p * stride + 2 * s + 1]]);
+          lo.push_back(m.dropped_lo[p][s]);
+          hi.push_back(m.dropped_hi[p][s]);
+          what.push_back($sformatf("port %0d dropped[%0d]", p, s));
         end
         for (int c = 0; c < PORT_COUNTERS; c++) begin
-          n = counter_ticket[p * stride + 2 * sources + c];
-          compare_range(12'h480 + 12'h100 * p + c, results[n], model.port_lo[p][c], model.port_hi[p][c],
-                        $sformatf("port %0d %s", p, names[c]));
+          addr.push_back(12'h480 + 12'h100 * p + c);
+          data.push_back(results[counter_ticket[p * stride + 2 * sources + c]]);
+          lo.push_back(m.port_lo[p][c]);
+          hi.push_back(m.port_hi[p][c]);
+          what.push_back($sformatf("port %0d %s", p, names[c]));
         end
       end
       n = links * stride;
-      compare_range(12'h007, results[counter_ticket[n + 2]], model.frames_complete, model.frames_complete, "frames_complete");
-      compare_range(12'h008, results[counter_ticket[n + 3]], model.frames_timeout, model.frames_timeout, "frames_timeout");
-      compare_range(12'h009, results[counter_ticket[n + 4]], model.blocks_missing, model.blocks_missing, "blocks_missing");
-      compare_range(12'h00A, results[counter_ticket[n + 5]], model.frames_drained, model.frames_drained, "frames_drained");
-      data = results[counter_ticket[n]];
-      if (data[9:2] != 8'd0 || data[0] != model.final_locked) begin
-        fail($sformatf("status reads %08h at rest, expected locked %0d and every slot free", data, model.final_locked));
+      addr = {addr, 12'h007, 12'h008, 12'h009, 12'h00A};
+      for (int g = 2; g < 6; g++) begin
+        data.push_back(results[counter_ticket[n + g]]);
       end
-      data = results[counter_ticket[n + 1]];
-      if (data != model.final_base) begin
-        fail($sformatf("base_frame reads %08h, expected %08h", data, model.final_base));
+      lo = {lo, m.frames_complete, m.frames_timeout, m.blocks_missing, m.frames_drained};
+      hi = {hi, m.frames_complete, m.frames_timeout, m.blocks_missing, m.frames_drained};
+      what = {what, "frames_complete", "frames_timeout", "blocks_missing", "frames_drained"};
+
+      // compare them
+      misses = 0;
+      foreach (addr[i]) begin
+        if (!in_range(data[i], lo[i], hi[i])) begin
+          misses++;
+          if (report) begin
+            compare_range(addr[i], data[i], lo[i], hi[i], what[i]);
+          end
+        end
       end
+      status = results[counter_ticket[n]];
+      if (status[9:2] != 8'd0 || status[0] != m.final_locked) begin
+        misses++;
+        if (report) begin
+          fail($sformatf("status reads %08h at rest, expected locked %0d and every slot free", status, m.final_locked));
+        end
+      end
+      if (results[counter_ticket[n + 1]] != m.final_base) begin
+        misses++;
+        if (report) begin
+          fail($sformatf("base_frame reads %08h, expected %08h", results[counter_ticket[n + 1]], m.final_base));
+        end
+      end
+      return misses;
+    endfunction
+
+    // The counters must match one run of the model that gave the stream seen.
+    function void compare_counters();
+      foreach (worlds[w]) begin
+        if (counter_misses(worlds[w], 1'b0) == 0) begin
+          if (w > 0) begin
+            $display("counters match run %0d of %0d with the stream seen: %0d frames complete, %0d by timeout",
+                     w + 1, worlds.size(), worlds[w].frames_complete, worlds[w].frames_timeout);
+          end
+          model = worlds[w];
+          return;
+        end
+      end
+      void'(counter_misses(model, 1'b1));
     endfunction
 
     // -------------------------------------------------------------------------
@@ -588,6 +644,85 @@ package ctb_bench_pkg;
       return blocks_of.exists(frame) ? blocks_of[frame] : 0;
     endfunction
 
+    // blocks of one model run that differ from the stream seen
+    function int stream_misses(ctb_model m, block_t observed[$], bit whole);
+      int misses;
+      misses = 0;
+      for (int i = 0; i < observed.size() && i < m.expected.size(); i++) begin
+        if (m.expected[i].frame != observed[i].frame || m.expected[i].channel != observed[i].channel ||
+            m.expected[i].source != observed[i].source || m.expected[i].missing != observed[i].missing ||
+            m.expected[i].first != observed[i].first || m.expected[i].last != observed[i].last ||
+            m.expected[i].data != observed[i].data) begin
+          misses++;
+        end
+      end
+      if ((whole && observed.size() < m.expected.size()) || observed.size() > m.expected.size()) begin
+        misses++;
+      end
+      return misses;
+    endfunction
+
+    // A packet that the model judges within ORDER_MARGIN of its port's flush was either
+    // accepted and cancelled or never offered. Run the model again for each such packet
+    // whose side changes the outcome, and for each mix of those sides, and keep the runs
+    // that give the stream seen. The counters must then match one of the runs kept.
+    function void choose_world(block_t observed[$], bit whole);
+      ctb_model first;
+      ctb_model world;
+      ctb_model kept[$];
+      int open[$];
+      bit taken[$];
+      first = model;
+      worlds.delete();
+      worlds.push_back(first);
+
+      // find the packets whose side matters
+      foreach (first.flush_open[o]) begin
+        world = new();
+        world.copy_inputs(first);
+        world.flush_choice[first.flush_open[o]] = !first.flush_taken[o];
+        world.run();
+        if (!world.same_outcome(first)) begin
+          open.push_back(first.flush_open[o]);
+          taken.push_back(first.flush_taken[o]);
+        end
+      end
+      if (first.flush_open.size() > 0) begin
+        $display("epoch %0d: %0d packets judged close to a flush, %0d of them change the outcome",
+                 epochs_checked + 1, first.flush_open.size(), open.size());
+      end
+      if (open.size() > OPEN_LIMIT) begin
+        fail($sformatf("stimulus leaves an outcome open: %0d packets judged close to a flush change it", open.size()));
+        return;
+      end
+
+      // run every mix of sides
+      for (int mask = 1; mask < (1 << open.size()); mask++) begin
+        world = new();
+        world.copy_inputs(first);
+        foreach (open[o]) begin
+          if (mask[o]) begin
+            world.flush_choice[open[o]] = !taken[o];
+          end
+        end
+        world.run();
+        worlds.push_back(world);
+      end
+
+      // keep the runs with the stream seen
+      foreach (worlds[w]) begin
+        if (stream_misses(worlds[w], observed, whole) == 0) begin
+          kept.push_back(worlds[w]);
+        end
+      end
+      if (kept.size() > 0) begin
+        worlds = kept;
+        model = kept[0];
+      end else begin
+        worlds = '{first};
+      end
+    endfunction
+
     // run the model over the epoch and compare its stream; a cut epoch is compared as a prefix
     function void score_epoch(bit whole, longint stop);
       block_t observed[$];
@@ -653,6 +788,7 @@ package ctb_bench_pkg;
       end
 
       model.run();
+      choose_world(observed, whole);
       epochs_checked++;
 
       foreach (model.ambiguity[i]) begin

@@ -1078,7 +1078,13 @@ module ctb_tb;
 
   // receive resets at each beat, with and without the clock
   task automatic test_rx_reset();
+    int start_delay;
+    start_delay = 0;
+    void'($value$plusargs("start_delay=%d", start_delay));
     power_up();
+
+    // start later to move every transfer against the rx clock edges
+    wait_cycles(start_delay);
     configure(1'b1, board.sources, 16'h0000, long_timeout());
     board.queue_scheduled(32'h0000_4000, span_frames(40), cycle + 20);
     wait_cycles(600);
@@ -1111,6 +1117,8 @@ module ctb_tb;
 
     flush_alone(32'h0000_4700, 12);
     flush_alone(32'h0000_4710, 22);
+
+    cancel_keeps_watermark(32'h0000_4780);
 
     flush_sweep(32'h0000_4800, 48);
   endtask
@@ -1276,6 +1284,62 @@ module ctb_tb;
     wait_quiet(700);
     reg_wr(12'h004, long_timeout());
     wait_cycles(40);
+  endtask
+
+  // Source 1 sends nothing in frame f, and its packet of f+1 opens that slot and is cancelled
+  // by a receive reset 24 cycles after its last beat, after its verdict. Its watermark stays
+  // after f, so f completes as soon as the held-back packet of source 2 arrives. Source 1
+  // sends again only between the timeouts of f and f+1, so a watermark lost with the cancel
+  // shows as a timeout of f.
+  task automatic cancel_keeps_watermark(logic [31:0] frame);
+    item_t item;
+    int unsigned marked;
+    longint start;
+    logic [31:0] complete_before;
+    logic [31:0] timeout_before;
+    $display("rx_reset: a cancelled packet's watermark completes the frame before it");
+    reg_rd(12'h007, complete_before);
+    reg_rd(12'h008, timeout_before);
+    start = cycle;
+
+    // queue f without sources 1 and 2, then source 1's packet of f+1 after a pause
+    for (int l = 0; l < board.count(4); l++) begin
+      for (int k = 0; k < board.count(board.sources / 4); k++) begin
+        if (l + 4 * k != 1 && l + 4 * k != 2) begin
+          board.push(board.make_item(l, l + 4 * k, frame));
+        end
+      end
+    end
+    board.push(board.idle_item(1, 20));
+    item = board.make_item(1, 1, frame + 1);
+    marked = item.packet.data_id;
+    board.push(item);
+
+    // reset link 1 while that packet streams
+    wait_sent(marked);
+    wait_cycles(24);
+    rx_reset_now(1);
+
+    // complete f with source 2, then send f+1 with source 1 last, and f+2
+    wait_cycles(60);
+    board.push(board.make_item(2, 2, frame));
+    for (int l = 0; l < board.count(4); l++) begin
+      for (int k = 0; k < board.count(board.sources / 4); k++) begin
+        if (l + 4 * k != 1) begin
+          board.push(board.make_item(l, l + 4 * k, frame + 1));
+        end
+      end
+    end
+    item = board.make_item(1, 1, frame + 1);
+    item.not_before = start + long_timeout() + 220;
+    board.push(item);
+    board.queue_frame(frame + 2);
+    wait_links();
+    wait_quiet(800);
+
+    // check the three frames of the phase against the counts read before it
+    check_range(12'h007, int'(complete_before) + 3, int'(complete_before) + 3, "frames_complete over the cancel phase");
+    check_range(12'h008, int'(timeout_before), int'(timeout_before), "frames_timeout over the cancel phase");
   endtask
 
   // One frame per offset d = 0 to offsets-1: link d mod 4 pauses after its middle packet, is

@@ -48,9 +48,10 @@ The figures come from the commit that carries this README.
 ## Verification
 
 The testbench (`tb/`) checks the design against a reference model (`model/`)
-written from the specification. Its eleven runs (`+test=workload`, `idle`,
+written from the specification. Its twelve runs (`+test=workload`, `idle`,
 `drain`, `frames`, `overflow`, `rx_reset`, `errors`, `timeout`, `registers`,
-`resets`, `sources`) cover every finding of the plan review and the protocol
+`resets`, `sources`, and `rx_reset` again 16 cycles later) cover every
+finding of the plan review and the protocol
 models; `doc/design_review.rst` maps each finding to its run. The slot
 protocol is model-checked in two Murphi models (`make model`, outside CI).
 The project's own checks are `make check-scan` (shift through every chain of
@@ -64,13 +65,22 @@ sign-off command.
 
 ## Known weaknesses
 
-- A bench variant that made every register access one cycle shorter moved the
-  `rx_reset` run three cycles earlier, and the design then counted one frame
-  more as complete and one fewer as timed out than the model (frame 0x482f,
-  the last of the flush sweep), with the block stream still matching. The
-  committed bench does not move that stimulus and passes; whether the
-  difference lies in the design or in the model's timing margins is not yet
-  known.
+- With the `rx_reset` run started 16, 17, 18 or 21 core cycles later (19, 20,
+  21 or 24 with every register access one cycle shorter), the design counted
+  one frame more as complete and one fewer as timed out than the model, with
+  the block stream matching. The fault was in the model. A packet that the top
+  accepts a few cycles before it sees its port's flush moves the source's
+  watermark, which can complete `base`, and is then cancelled. The model had
+  dropped such a packet without a judgement. It now judges the packet and
+  cancels it at the flush. For a packet judged within 8 cycles of the flush,
+  where the model's timing cannot tell the order, the bench runs the model for
+  both orders and requires the stream and every counter to match one of them.
+  The run `+test=rx_reset +start_delay=16` covers that case, and a phase of
+  `rx_reset` in which only a cancelled packet's watermark can complete a frame
+  covers the rule itself. Over start delays 0 to 30, 27 of 31 runs passed
+  before the fix and all 31 pass after it. Two gaps remain. Within those 8
+  cycles the bench accepts either order, and it fails a stimulus in which more
+  than four such packets change the outcome of one reset epoch.
 - Mutant survivors that no port-level test reaches are listed by the mutant
   check: toggle synchronizer stages inverted (masked by reset), clock-gate and
   bank enables held on (power only), a release's watermark clear (needs about
