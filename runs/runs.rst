@@ -144,3 +144,30 @@ fix.
      - 0 (drc passed, 36 of 91 windows)
      - 3,999 cells (63.7%)
      - Partition routing
+   * - ctb_port tree trials, gates with leaf buffers, IR floorplan
+     - global route
+     - -81.4 to -28.6
+     - -2,584 to -114
+     - -39.6 to +13.9
+     - -
+     - -
+     - -
+     - Partition closure
+   * - ctb_port run 1, pipelined statistics, route hold margin 5 ps
+     - sign-off
+     - +7.1
+     - 0
+     - -2.0
+     - 0
+     - -
+     - 4,019 cells (62.0%)
+     - Partition closure
+   * - ctb_port run 2, route hold margin 10 ps
+     - sign-off
+     - +3.7
+     - 0
+     - +2.4
+     - 0
+     - 0 (drc passed, 36 of 91 windows)
+     - 4,033 cells (62.2%)
+     - Partition closure

@@ -17,40 +17,110 @@ foreach inst [$block_db getInsts] {
 }
 puts "took [llength $ram_clocks] SRAM clock pins off the trees"
 
-# Split a set of flops in halves across its longer side until each part holds at most limit flops within span
+# Split a set of sinks in halves across its longer side until each part holds at most limit sinks within span
 proc bisect {entries limit span} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $entries] <= $limit && ($width + $height <= $span || [llength $entries] <= 8)} {
-    return [list $entries]
+  if {[llength $entries] == 1 || ([llength $entries] <= $limit && $width + $height <= $span)} {
+    return [list [list $entries [expr {$width + $height}]]]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
   set half [expr {[llength $sorted] / 2}]
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
 }
 
-# Split every clock gate into copies of at most 40 flops within 30 um of half-perimeter, each placed at the centre of its flops
-# A gate then drives its flops without a buffer, so every gated flop sits one gate below the trunk.
-# Placement spreads some counters over 15 x 23 um, and one ICGx4 that drove 32 such flops showed 776 ps of clock slew with global-route parasitics.
-set gate_fanout 40
-set gate_span [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set gate_sizes {12 ICGx2_ASAP7_75t_R 24 ICGx3_ASAP7_75t_R 32 ICGx4_ASAP7_75t_R 40 ICGx5_ASAP7_75t_R}
+# Find the centre of a set of sinks
+proc centre {entries} {
+  set x_sum 0
+  set y_sum 0
+  foreach entry $entries {
+    incr x_sum [lindex $entry 1]
+    incr y_sum [lindex $entry 2]
+  }
+  set count [expr {max(1, [llength $entries])}]
+  return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+
+# Pick the smallest cell whose load limit covers an estimated load in fF
+proc size_for {load sizes} {
+  foreach {limit name} $sizes {
+    if {$load <= $limit} {
+      return $name
+    }
+  }
+  return [lindex $sizes end]
+}
+
+# Find the scan-enable net of a flop, if a buffer chain joins it to the scan_enable port
+proc scan_enable_net {inst} {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_enable"} {
+        return [$iterm getNet]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Build every gated branch as a gate and one level of leaf buffers
+# Placement spreads a counter's 32 flops over the whole die in bit order, so a gate that drove them directly saw up to 269 ps
+# of clock slew at TT after routing. The flops of each gate are grouped into leaves of at most leaf_fanout flops within
+# leaf_span um of half-perimeter, each with a buffer at its centre sized for its estimated load, and the leaves into gate
+# copies of at most 6 leaves within 45 um, each copy at the centre of its leaves. Every gated flop then sits one gate and one
+# buffer below the trunk.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_span_dbu [expr {$leaf_span * $dbu}]
+set copy_fanout 6
+set copy_span [expr {45 * $dbu}]
+set leaf_sizes {7 BUFx4_ASAP7_75t_R 14 BUFx6f_ASAP7_75t_R 1e9 BUFx12_ASAP7_75t_R}
+set leaf_input {BUFx4_ASAP7_75t_R 0.54 BUFx6f_ASAP7_75t_R 1.2 BUFx12_ASAP7_75t_R 1.2}
+set gate_sizes {9 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R 1e9 ICGx5_ASAP7_75t_R}
 set gates [lmap inst [$block_db getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 set copies 0
+set leaf_count 0
+set enables_moved 0
+set ::leaf_gates [dict create]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set entries [lmap iterm [$gated_net getITerms] {
     expr {[$iterm isInputSignal] ? [list $iterm {*}[[$iterm getInst] getLocation]] : [continue]}
   }]
+  if {![llength $entries]} {
+    continue
+  }
+
+  # Group the flops into leaves, and the leaves into copies
+  set leaves {}
+  foreach leaf [bisect $entries $leaf_fanout $leaf_span_dbu] {
+    lassign $leaf members span
+    lappend leaves [list $members {*}[centre $members] $span]
+  }
   set part 0
-  foreach group [bisect $entries $gate_fanout $gate_span] {
-    set members [lmap entry $group {lindex $entry 0}]
+  foreach copy_group [bisect $leaves $copy_fanout $copy_span] {
+    lassign $copy_group copy_leaves copy_extent
     if {$part == 0} {
       set copy $gate
+      set copy_net $gated_net
     } else {
       set copy [odb::dbInst_create $block_db [$gate getMaster] "[$gate getName]_copy$part"]
       foreach pin {CLK ENA SE} {
@@ -58,34 +128,58 @@ foreach gate $gates {
       }
       set copy_net [odb::dbNet_create $block_db "[$gated_net getName]_copy$part"]
       [$copy findITerm GCLK] connect $copy_net
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
       incr copies
+    }
+
+    # Drive each leaf by a buffer sized for its flops and wire
+    set copy_load [expr {0.2 * ($copy_extent / $dbu + 2 * [llength $copy_leaves])}]
+    set index 0
+    foreach leaf $copy_leaves {
+      lassign $leaf members x y span
+      set load [expr {0.5 * [llength $members] + 0.19 * $span / $dbu * (0.6 + 0.2 * sqrt([llength $members]))}]
+      set master [size_for $load $leaf_sizes]
+      set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] "[$copy getName]_leaf$index"]
+      set leaf_net [odb::dbNet_create $block_db "[$copy_net getName]_leaf$index"]
+      [$buffer findITerm A] connect $copy_net
+      [$buffer findITerm Y] connect $leaf_net
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set ::leaf_gates [$buffer getName] [$copy getName]
+      set copy_load [expr {$copy_load + [dict get $leaf_input $master]}]
+      incr index
+      incr leaf_count
     }
     incr part
 
-    # Size the gate for its flops and place it at their centre
-    set master ""
-    foreach {limit name} $gate_sizes {
-      if {$master eq "" && [llength $members] <= $limit} {
-        set master $name
+    # Size the gate for its leaf buffers and place it at their centre
+    $copy swapMaster [[ord::get_db] findMaster [size_for $copy_load $gate_sizes]]
+    $copy setLocation {*}[centre $copy_leaves]
+    $copy setPlacementStatus PLACED
+
+    # Take the scan enable from a flop of the copy's own leaves
+    # The gate's scan-enable net was buffered for the gate before it was split, and copies hung on it far away saw 0.48 ns of slew.
+    set local_enable ""
+    foreach leaf $copy_leaves {
+      foreach entry [lindex $leaf 0] {
+        if {$local_enable eq ""} {
+          set local_enable [scan_enable_net [[lindex $entry 0] getInst]]
+        }
       }
     }
-    $copy swapMaster [[ord::get_db] findMaster $master]
-    set x_sum 0
-    set y_sum 0
-    foreach entry $group {
-      incr x_sum [lindex $entry 1]
-      incr y_sum [lindex $entry 2]
+    if {$local_enable ne ""} {
+      [$copy findITerm SE] disconnect
+      [$copy findITerm SE] connect $local_enable
+      incr enables_moved
     }
-    set count [expr {max(1, [llength $group])}]
-    $copy setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
-    $copy setPlacementStatus PLACED
   }
 }
-puts "split [llength $gates] clock gates with $copies copies"
+puts "split [llength $gates] clock gates into [expr {[llength $gates] + $copies}] gates with $leaf_count leaf buffers"
+puts "moved the scan enable of $enables_moved gates onto a flop's scan-enable net"
 
 # Build the trunks from both ports to the gates and the ungated flops, with RVT buffers
 # Only the port nets are listed, so the gated nets keep their gate as their only driver.
@@ -140,10 +234,14 @@ proc parent_driver {net} {
 }
 
 # Find the buffer or gate that drives a clock leaf, and its clock input
+# A leaf buffer behind a gate answers for its gate, whose clock input is moved for all of its leaves.
 proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
+      if {[dict exists $::leaf_gates [$inst getName]]} {
+        set inst [[ord::get_db_block] findInst [dict get $::leaf_gates [$inst getName]]]
+      }
       set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       return [$inst findITerm $pin]
     }
@@ -151,43 +249,71 @@ proc leaf_driver {net} {
   return ""
 }
 
+# Tell whether a clock net drives other clock cells besides its flops
+proc mixed_net {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Balance the leaves of each tree around its mean arrival
 # The builder balances the ungated flops against the gates coarsely, leaving some leaves 80 ps early or late.
-# A late leaf moves its driver one trunk stage up, once, and an early one gets a buffer ahead of its driver in each pass.
+# A late leaf moves its driver one trunk stage up, at most twice, and an early one gets a buffer ahead of its driver in each pass.
 set_propagated_clock [all_clocks]
-set balance_window 30e-12
+set balance_window 25e-12
 set balance_step 22e-12
+set leaf_window 15e-12
 set pads 0
 set raised {}
 foreach clock {rx_clk core_clk} {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set leaves {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inputs [dict create]
     set sum 0.0
     set flops 0
+    set mixed {}
+    set late_leaves {}
     dict for {net entry} [leaf_arrivals $clock] {
       lassign $entry arrival count
       set input [leaf_driver $net]
       if {$input eq ""} {
         continue
       }
-      lappend leaves [list $input $arrival]
+      set driver [parent_driver $net]
+      if {[dict exists $::leaf_gates [$driver getName]]} {
+        lappend late_leaves [list $driver $arrival]
+      }
+      if {[mixed_net $net]} {
+        lappend mixed [list $net $arrival]
+        set sum [expr {$sum + $arrival * $count}]
+        incr flops $count
+        continue
+      }
+      if {![dict exists $inputs $input]} {
+        dict set inputs $input {0.0 0}
+      }
+      lassign [dict get $inputs $input] input_sum input_count
+      dict set inputs $input [list [expr {$input_sum + $arrival * $count}] [expr {$input_count + $count}]]
       set sum [expr {$sum + $arrival * $count}]
       incr flops $count
     }
+    set leaves {}
+    dict for {input entry} $inputs {
+      lassign $entry input_sum input_count
+      lappend leaves [list $input [expr {$input_sum / $input_count}]]
+    }
     set mean [expr {$sum / $flops}]
     set changed 0
+
+    # Pad the early leaves first, since insert_buffer stops (EST-0104) once a raise has left parasitics stale
     foreach leaf $leaves {
       lassign $leaf input arrival
-      if {$arrival > $mean + $balance_window && [[$input getInst] getName] ni $raised} {
-        set parent [parent_net [$input getNet]]
-        if {$parent ne "" && $parent ne "NULL"} {
-          $input disconnect
-          $input connect $parent
-          lappend raised [[$input getInst] getName]
-          incr changed
-        }
-      } elseif {$arrival < $mean - $balance_window} {
+      if {$arrival < $mean - $balance_window} {
         set count [expr {min(4, int(($mean - $arrival) / $balance_step))}]
+        puts [format "pad %s by %d at %.1f ps" [[$input getInst] getName] $count [expr {$arrival * 1e12}]]
         for {set k 0} {$k < $count} {incr k} {
           set name clock_balance_$pads
           insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$input getNet] getName] \
@@ -198,13 +324,56 @@ foreach clock {rx_clk core_clk} {
         incr changed
       }
     }
+
+    # Move the flops of an early trunk net behind a buffer of their own, since a pad ahead of its driver would delay the trunk below it
+    foreach leaf $mixed {
+      lassign $leaf net arrival
+      if {$arrival < $mean - $balance_window} {
+        set pins [lmap iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          expr {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match ICG* $master]
+            ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+        }]
+        set name clock_balance_$pads
+        puts [format "split %d flops off %s at %.1f ps" [llength $pins] [$net getName] [expr {$arrival * 1e12}]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins $pins -buffer_name $name -net_name ${name}_net
+        incr pads
+        incr changed
+      }
+    }
+
+    # Upsize the buffers of late leaves behind a gate, whose copy as a whole may lie within the window
+    set upsize {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+    foreach leaf $late_leaves {
+      lassign $leaf buffer arrival
+      set master [[$buffer getMaster] getName]
+      if {$arrival > $mean + $leaf_window && [dict exists $upsize $master]} {
+        $buffer swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+        incr changed
+      }
+    }
+
+    # Raise the late leaves
+    foreach leaf $leaves {
+      lassign $leaf input arrival
+      if {$arrival > $mean + $balance_window && [llength [lsearch -all -exact $raised [[$input getInst] getName]]] < 2} {
+        set parent [parent_net [$input getNet]]
+        if {$parent ne "" && $parent ne "NULL"} {
+          puts [format "raise %s at %.1f ps" [[$input getInst] getName] [expr {$arrival * 1e12}]]
+          $input disconnect
+          $input connect $parent
+          lappend raised [[$input getInst] getName]
+          incr changed
+        }
+      }
+    }
     puts [format "balance %s pass %d: mean %.1f ps over %d flops, %d leaves changed" $clock $pass [expr {$mean * 1e12}] $flops $changed]
     if {!$changed} {
       break
     }
   }
 }
-puts "balanced the trees with $pads buffers and [llength $raised] raised leaves"
+puts "balanced the trees with $pads buffers and [llength [lsort -unique $raised]] raised leaves"
 
 # Find the flop that drives a pin through buffers and inverters
 proc launch_flop {iterm} {
@@ -302,9 +471,9 @@ foreach entry $ram_clocks {
     }
     set tap $parent
 
-    # Pass over the balancing buffers, which are too weak for the SRAM branch
-    set driver [[parent_driver $tap] getName]
-    if {[string match clock_balance_* $driver]} {
+    # Pass over the balancing buffers, which are too weak for the SRAM branch, and over gated nets
+    set driver [parent_driver $tap]
+    if {[string match clock_balance_* [$driver getName]] || [string match ICG* [[$driver getMaster] getName]]} {
       continue
     }
     $buffer_input disconnect

@@ -15,9 +15,10 @@ set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 
 # Place the SRAMs as a 2 x 2 block in the middle band
 # The left column is mirrored so that both columns' pins face the channel between them.
-# Both columns start 0.912 um past an M5 strap pair, so that no strap ends on an SRAM edge, and each row starts on a cell row.
+# Both columns start 1.316 um past the strap offset, so that the strap pairs on either side of a column lie 1.064 um from its edges,
+# just outside macro_halo, and feed the rails of the rows beside the SRAMs; with straps inside the halo those rows were fed from one side only.
 # The channel is therefore the narrowest whole number of strap pitches that holds macro_channel.
-set strap_x [expr {$core_margin + 0.3 + 0.912}]
+set strap_x [expr {$core_margin + 0.3 + 1.316}]
 set center_x [expr {$die_width / 2}]
 set center_y [expr {$die_height / 2}]
 set column_pitch [expr {ceil(($ram_width + $macro_channel) / $strap_pitch) * $strap_pitch}]

@@ -17,6 +17,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAM strips to the M5 straps
+# Join the SRAM strips to the M5 straps, with two more strap pairs over each SRAM
+# One core strap pair crosses each SRAM, and the drop at its 1.5 mW reached 6.9 mV of the 7 mV limit through it alone.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.848 -offset 1.6
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

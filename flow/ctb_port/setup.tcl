@@ -24,7 +24,7 @@ set sdc_shift constraints/ctb_port.shift.sdc
 set utilization 54
 set aspect_ratio 2.0
 set core_margin 1.08
-set macro_halo 2.0
+set macro_halo 0.9
 set macro_channel 13.0
 set macro_gap 4.0
 set pin_layer M5
@@ -41,13 +41,18 @@ set place_setup_margin 50
 set ram_master fakeregfile_64x64
 set cts_cluster_size 24
 set cts_cluster_diameter 20
+set leaf_fanout 16
+set leaf_span 40
 set clock_min_layer M4
 set cts_setup_margin 30
-set hold_margin 15
+set hold_margin 10
+set slew_margin 40
+set shift_hold_repair 1
 
 # Routing
 set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
 set route_setup_margin 20
+set route_hold_margin 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Scan

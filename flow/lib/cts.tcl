@@ -81,7 +81,8 @@ report_to 4_cts_tree.rpt {
 unset_case_analysis [get_ports scan_enable]
 
 # Repair slew and load on the nets that the tree changed, such as the enables of new gate copies
-repair_design
+# A block may set a slew margin against the placement estimate, which read half the extracted slew on long nets of the partition.
+repair_design -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 
 # Repair setup, then hold with a margin for the flat timing at the top
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
@@ -110,3 +111,9 @@ report_to 4_cts_area.rpt {
   report_cell_usage
 }
 save_stage 4_cts
+
+# Repair hold in shift mode in a session of its own, where the block asks for it
+# The functional port delays count from a reference pin, which OpenSTA can neither replace nor unset in this session.
+if {[info exists shift_hold_repair] && $shift_hold_repair} {
+  exec openroad -exit -no_init -threads $threads -log $build/logs/4_cts_shift.log flow/$block/shift_hold.tcl >@ stdout 2>@ stderr
+}

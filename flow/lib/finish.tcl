@@ -34,6 +34,11 @@ set channel [open $platform/KLayout/asap7.lyt]
 set technology [read $channel]
 close $channel
 set lef_list [concat [list $tech_lef] $cell_lefs [lmap macro $kit_macros {file normalize $lef_dir/$macro.lef}]]
+if {[info exists hard_macros]} {
+  foreach macro $hard_macros {
+    lappend lef_list $partition_build/$macro.lef
+  }
+}
 set lef_entries [join [lmap lef $lef_list {format "<lef-files>%s</lef-files>" [file normalize $lef]}] "\n   "]
 regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
 regsub {<base-path>[^<]*</base-path>} $technology "<base-path>[file normalize $platform/KLayout]</base-path>" technology
@@ -46,6 +51,12 @@ close $channel
 set cell_gds [lmap vt $vt_list {
   format "%s/gds/asap7sc7p5t_28_%s_220121a.gds" $platform [string map {VT ""} $vt]
 }]
+# A level that holds hardened blocks, named by hard_macros in its settings, merges each block's own GDS.
+if {[info exists hard_macros]} {
+  foreach macro $hard_macros {
+    lappend cell_gds [file normalize $partition_build/6_final.gds]
+  }
+}
 set ::env(GDS_ALLOW_EMPTY) [join $kit_macros |]
 exec klayout -zz -rd design_name=$design \
   -rd in_def=[file normalize $build/6_final.def] \

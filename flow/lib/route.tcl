@@ -30,11 +30,16 @@ report_to 5_route_congestion.rpt {
 # The incremental router is opened after the repairs, because each repair step reran its congestion iterations.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_enable]
-repair_design
+repair_design -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
-# Report hold with global-route parasitics, and leave its repair to the tree stage
-# Hold repair here had not finished after 12 minutes on 2,780 endpoints, against a worst slack of -244 ps that the tree stage did not see.
+# Repair the hold misses that global-route parasitics add, where the block sets a margin for it
+# The tree stage repairs hold in the main, and this pass only mends what the routed clock and data wires change.
+if {[info exists route_hold_margin]} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
+}
+
+# Report hold with global-route parasitics
 report_to 5_route_grt_hold.rpt {
   report_worst_slack -min
   report_tns -min

@@ -1,0 +1,30 @@
+# Shift-mode hold repair
+
+source flow/lib/common.tcl
+source flow/$block/setup.tcl
+load_stage 4_cts
+set ::clock_tree_built 1
+read_sdc $sdc_shift
+
+# Time shift with the scan enable free
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave the gated flops untimed.
+unset_case_analysis [get_ports scan_enable]
+
+# Repair hold, where the tester clock reaches the receive and core trees at different times
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report shift-mode hold at every corner
+estimate_parasitics -placement
+report_to 4_cts_shift.rpt {
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+}
+save_stage 4_cts
