@@ -55,8 +55,8 @@ signoff:
 	$(SIGNOFF) run signoff/ctb_port.toml
 	$(FLOW) BLOCK=ctb_top finish
 	$(SIGNOFF) run signoff/ctb_top.toml
-	$(MAKE) --no-print-directory check-scan BLOCK=ctb_port
-	$(MAKE) --no-print-directory check-scan BLOCK=ctb_top
+	$(MAKE) --no-print-directory check-scan BLOCK=ctb_port SCAN_STAGE=6_final
+	$(MAKE) --no-print-directory check-scan BLOCK=ctb_top SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory check-reset-x
 	BLOCK=ctb_port openroad -exit -no_init checks/floorplan_targets.tcl
 	BLOCK=ctb_top CHECK_STAGE=6_final openroad -exit -no_init checks/floorplan_targets.tcl

@@ -80,6 +80,12 @@ if [ ! -f "$models/done" ]; then
   touch "$models/done"
 fi
 
+# Give the physical-only cells of every threshold voltage an empty model
+# The kit models only the RVT fill, decap and tap cells, and a routed level holds the other flavours too.
+for flavor in L SL; do
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$kit/empty.v" > "$models/empty_$flavor.v"
+done
+
 # Compile the netlist with the cell and SRAM models
 sources=("$models"/*.v macros/fakeregfile_64x64.sv macros/fakeram_256x128.sv)
 defines=()
