@@ -108,8 +108,8 @@ Bench runs are named by their ``+test`` argument.
        top logic.
      - The top is derived from its stack at about 480 x 240 um, with the
        tracker and register port west of the bank row.
-     - First top floorplan and placement, utilization by region and
-       congestion map in runs/
+     - Top placement and Top placement through the flow in runs/ (region
+       table and overflow from ``make place``), and the routed top's picture
    * - R10
      - medium
      - Hold cells at the top came to 11 to 14% of standard-cell area from
@@ -118,8 +118,9 @@ Bench runs are named by their ``+test`` argument.
      - No top input register on the beat path. Early taps on SRAM clock pins
        and boundary capture registers, chains stitched in clock-leaf order,
        and hold area budgeted by source.
-     - Hold-fixing area by level, corner and source from the project's script
-       on the first routed run, and ``make check-scan``
+     - ``make check-hold-area`` for each level (hold is repaired at SS and FF
+       together, so the figure is not split by corner; the partition reads
+       5.36% routed), ``make check-flat-timing`` and ``make check-scan``
    * - R11
      - medium
      - The top cell estimate is 21,000 to 24,000 against 18,000, mainly from
@@ -135,8 +136,8 @@ Bench runs are named by their ``+test`` argument.
        ratio of 37%.
      - None needed. The ASAP7 Liberty leakage unit is 1 pW, so 23,500 SLVT
        cells leak about 66 uW. RVT is named first all the same.
-     - ``+test=idle`` and ``+test=workload`` power at TT on the first placed
-       netlist
+     - ``make check-power-ratio`` (``+test=idle`` and ``+test=workload`` at
+       TT), whose ratio target is still missed (F6)
    * - S1
      - high
      - One source falls silent. Each frame times out, and with the timer
@@ -304,22 +305,31 @@ Bench runs are named by their ``+test`` argument.
        drive their flops unbuffered. Clock-pin slew reaches 269 ps at TT
        against 60 ps, and the trunks above the gates toggle at idle, so idle
        power is 47.6% of full load against 15%.
-     - Open. Buffered gated nets, and a gate near each tree's root that
-       stops the trunk at idle.
-     - Partition routing and Own checks in runs/, ``make check-power-ratio``
+     - Each gate now drives one level of leaf buffers (at most 16 flops
+       within 40 um a leaf), and sign-off reads 44.1 ps of clock-pin slew at
+       TT. Idle power is still open: a root gate for each of the partition's
+       trees, and a lane select that stays still without beats, took the
+       chip's ratio from 38.8% to 22.7% in a trial build that is not part of
+       the design.
+     - Partition closure, Idle power trial and Own checks in runs/,
+       ``make check-power-ratio``
    * - F7
      - medium
      - In ``shift`` the rx and core trees of the partition become one clock
        about 110 ps apart, and paths into synchronizer first stages miss hold
        by up to 137 ps.
-     - Open. Hold repair in a shift-mode session.
-     - Partition routing in runs/
+     - The tree stage repairs hold in a second session with the shift
+       constraints (104 endpoints, 128 buffers, worst -49.4 to +9.5 ps), and
+       no exception was needed. Sign-off reads +2.4 ps of hold at worst.
+     - Partition closure in runs/, ``signoff run signoff/ctb_port.toml``
    * - F8
      - medium
      - The partition's static drop peaks at 1.88% against its 1% share, at a
        clock buffer in the SRAM pin channel.
-     - Open. More grid over the channel.
-     - Partition routing in runs/
+     - Rows stop 0.9 um from the SRAMs, the strap pairs beside each SRAM
+       column land on them, and two more strap pairs cross each SRAM.
+       Sign-off reads 0.87% on VDD and 0.82% on VSS.
+     - Partition closure in runs/, ``signoff run signoff/ctb_port.toml``
 
 Lesser points went into the specification as follows.
 
