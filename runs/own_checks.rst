@@ -93,6 +93,15 @@ Results
      - as above (development figures)
      - insertion mean 5,317.7 ps, max 12,744.6 ps, skew 12,235.5 ps
      - 595 ps, 100 ps, fail
+   * - flat setup and hold, ``func`` and ``shift``, SS, TT and FF
+     - ``ctb_port`` ``6_final`` under ``ctb_top`` ``6_final``, extracted
+     - setup -453.7 ps and hold -176.7 ps at SS in ``func``, hold -505.9 ps
+       in ``shift``
+     - 0 ps, fail
+   * - ``core_clk`` across the hierarchy, flat, SS
+     - as above
+     - insertion mean 672.9 ps, max 951.2 ps, skew 401.6 ps
+     - 595 ps, 100 ps, fail
    * - hold-fixing area
      - ``ctb_port`` ``4_cts``
      - 2,947 cells, 300.8 um2, 7.53%
@@ -312,8 +321,75 @@ the pin sees the slew of the unbuffered net. The worst paths at SS were::
   flat timing shift SS: worst setup path u_read_sequencer.xe_tdata[503]$_DFF_P_/QN to xe_tdata[503], slack -1652.3 ps
   flat timing shift SS: worst hold  path u_lane_merge.beat_turn[1]$_SDFF_PN0_/QN to u_read_sequencer.fifo_entry[1297]$_DFF_P_/SI, slack -10034.7 ps
 
-No flat figure of the design exists until the top has its final database
-(``build/ctb_top/6_final.v`` and ``6_final.spef``).
+Routed figures
+~~~~~~~~~~~~~~
+
+``make check-flat-timing`` on the routed top (``build/ctb_top/6_final.v`` and
+``6_final.spef``, the first routed run, see Top routing and first sign-off)
+with the routed partition under each instance failed, as the top's own
+sign-off run did. Every SPEF annotated in full (56,164 drivers of the top and
+21,099 under each instance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - hold TNS (ns)
+   * - ``func``
+     - SS
+     - -453.7
+     - -604.9
+     - -176.7
+     - -8.6
+   * - ``func``
+     - TT
+     - -144.4
+     - -0.8
+     - -226.7
+     - -37.7
+   * - ``func``
+     - FF
+     - +56.3
+     - 0
+     - -250.3
+     - -69.4
+   * - ``shift``
+     - SS
+     - -22.8
+     - -0.02
+     - -505.9
+     - -417.3
+   * - ``shift``
+     - TT
+     - +253.1
+     - 0
+     - -477.5
+     - -434.7
+   * - ``shift``
+     - FF
+     - +413.6
+     - 0
+     - -443.1
+     - -450.2
+
+Over all 30,087 registers of both levels, ``core_clk`` insertion in ``func``
+was 672.9 ps mean and 951.2 ps max at SS with 401.6 ps of skew (TT 511.8,
+760.4 and 358.2 ps; FF 418.1, 648.6 and 330.3 ps), against 595 ps and
+100 ps. The partitions' ``core_clk`` pins were reached at 342.2 to 389.9 ps
+at SS, and their registers 313 to 342 ps later on average, so the partitions'
+registers sit at 622 to 766 ps. The worst paths at SS::
+
+  flat timing func SS: worst setup path u_reg_port.cfg_source_count[1]$_SDFFE_PN0P_/QN to u_port3/u_port_reader.source_count_q[1]$_DFF_P_/D, slack -453.7 ps
+  flat timing func SS: worst hold  path u_frame_tracker.update_old[24]$_DFF_P_/QN to u_frame_tracker.update_old[27]$_DFF_P_/SI, slack -176.7 ps
+
+In ``shift`` the worst hold paths run from a partition's release pointer
+into its own synchronizer first stage (for example ``u_port3``, -477.5 ps at
+TT), where the partition's trees meet the top's tester clock at different
+depths. The sessions took about 3 minutes each.
 
 Hold-fixing area
 ----------------
