@@ -100,12 +100,17 @@ PARTITION_BUILD = build/ctb_port
 PARTITION_DB = $(firstword $(wildcard $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/4_cts.odb $(PARTITION_BUILD)/3_place.odb))
 PARTITION_VIEWS = $(PARTITION_BUILD)/ctb_port.lef $(foreach corner,SS TT FF,$(PARTITION_BUILD)/ctb_port_$(corner).lib)
 FLOW_LIB += $(PARTITION_VIEWS)
+FLOW_ENV += PARTITION_BUILD=$(PARTITION_BUILD)
 $(FLOW_STAMPS)/floorplan.sha: $(PARTITION_VIEWS)
 
 .PHONY: partition-views
 partition-views: $(PARTITION_VIEWS)
 
-ifeq ($(notdir $(PARTITION_DB)),6_final.odb)
+# A snapshot of the partition in another folder is taken as it is, views included
+ifneq ($(PARTITION_BUILD),build/ctb_port)
+$(PARTITION_VIEWS):
+	@test -f $@ || { echo "$@ is missing from the partition snapshot $(PARTITION_BUILD)"; exit 1; }
+else ifeq ($(notdir $(PARTITION_DB)),6_final.odb)
 $(PARTITION_VIEWS): FORCE
 	$(MAKE) -f flow/flow.mk BLOCK=ctb_port THREADS=$(THREADS) views
 else

@@ -171,3 +171,21 @@ fix.
      - 0 (drc passed, 36 of 91 windows)
      - 4,033 cells (62.2%)
      - Partition closure
+   * - ctb_top tree trials on one placement, own trunks and gate copies
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top clock tree
+   * - ctb_top through make on the final partition views, tree run 2
+     - sign-off (drc in its own run)
+     - -127.7 routed, -287.3 global route, -347.6 sign-off
+     - -1,786 routed
+     - -234.7 MAC inputs, -250.3 inside the top at FF
+     - 0
+     - 0 router violations
+     - 64,505 with macros (7,993 standard cells)
+     - Top routing and first sign-off

@@ -4,10 +4,15 @@ include = "signoff/ctb_top.limits.toml"
 design = "designs/ctb_top.json"
 patience = 4
 
+# Build folders of the top and of the partition it holds (-D build=... -D port=... for another build)
+[vars]
+build = "build/ctb_top"
+port = "build/ctb_port"
+
 [files]
-synth = "build/ctb_top/1_synth.v"
-odb = "build/ctb_top/6_final.odb"
-gds = "build/ctb_top/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
@@ -29,9 +34,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ctb_port"
-lef = "build/ctb_port/ctb_port.lef"
-gds = "build/ctb_port/6_final.gds"
-lib = { slow = "build/ctb_port/ctb_port_SS.lib", typical = "build/ctb_port/ctb_port_TT.lib", fast = "build/ctb_port/ctb_port_FF.lib" }
+lef = "$port/ctb_port.lef"
+gds = "$port/6_final.gds"
+lib = { slow = "$port/ctb_port_SS.lib", typical = "$port/ctb_port_TT.lib", fast = "$port/ctb_port_FF.lib" }
 
 # Scan added by the flow
 [[inserted]]
@@ -61,3 +66,31 @@ input_ns = [0.0, 0.45]
 name = ["xe_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.45]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "each chain starts at a partition's scan_out through a lockup latch clocked by the net on that partition's core_clk pin"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset is asynchronous and reaches only the two stages of its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the four-phase register request crosses into core_clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_wdata", "reg_addr"]
+reason = "address, write flag and data are held while reg_req is high, and are sampled only through the access clock gate, whose enable follows the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n"]
+reason = "each raw receive reset goes straight to its partition's rx_rst_n pin, where the partition's own reset synchronizer takes it; the partition's sign-off judges that crossing"

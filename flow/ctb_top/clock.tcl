@@ -1,6 +1,7 @@
 # Top clock tree
 
 set block_db [ord::get_db_block]
+set dbu [$block_db getDefUnits]
 
 # Find the kept clock mux behind a clock port
 proc port_mux {port_name} {
@@ -14,7 +15,7 @@ proc port_mux {port_name} {
   error "no clock mux behind $port_name"
 }
 
-# Hold every clock mux and its select inverter where placement put them, beside their pins
+# Hold the clock muxes beside their pins
 # The tree builder moves a root mux to the middle of its loads, dont_touch or not, and core_clk then crossed 190 um of wire before it.
 foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   set mux [port_mux $port]
@@ -25,26 +26,59 @@ foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   }
 }
 
-# Find the core root mux and the root clock gate of the datapath branch
+# Find the root mux and the root clock gate, which clocks the banks
 set core_mux [port_mux core_clk]
 set core_root_net [[$core_mux findITerm Y] getNet]
 set datapath_gate ""
 foreach iterm [$core_root_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-    set datapath_gate $inst
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq $bank_master} {
+      set datapath_gate $inst
+    }
   }
 }
 if {$datapath_gate eq ""} {
-  error "no clock gate on the core root net [$core_root_net getName]"
+  error "no clock gate on the core root net [$core_root_net getName] clocks a bank"
 }
 set datapath_net [[$datapath_gate findITerm GCLK] getNet]
 puts "core tree from [$core_mux getName], datapath branch behind [$datapath_gate getName]"
-foreach link {0 1 2 3} {
-  puts "rx_clk$link enters [[port_mux rx_clk$link] getName]"
+
+# Find the instance that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
-# Take the bank clock pins off the net before the tree is built
+# Insert a buffer ahead of a pin
+proc buffer_ahead {iterm master name} {
+  set block_db [ord::get_db_block]
+  set upstream [$iterm getNet]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block_db ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMax]
+  } else {
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+  }
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take the bank clock pins off the tree
 # The tree builder would put the banks on a macro tree of their own, clocked far from the registers that launch into them.
 set bank_clocks {}
 foreach inst [$block_db getInsts] {
@@ -57,24 +91,430 @@ foreach inst [$block_db getInsts] {
 }
 puts "took [llength $bank_clocks] bank clock pins off the tree"
 
-# Build the core tree from the root mux, with RVT buffers
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -apply_ndr none
+# Place a clock buffer at a point
+proc place_buffer {master name input_net x y} {
+  set block_db [ord::get_db_block]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block_db ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus FIRM
+  lappend ::trunk_cells $buffer
+  return $buffer
+}
 
-# Find the flop that drives a pin through buffers and inverters
+# Run a buffered trunk to a point
+proc place_trunk {name input_net from to} {
+  global trunk_buffer trunk_step dbu
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $input_net
+  for {set k 1} {$k <= $stages} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / double($stages)}]
+    set buffer [place_buffer $trunk_buffer ${name}_$k $net $x $y]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $buffer
+}
+
+set mux_location [$core_mux getLocation]
+set ::trunk_cells {}
+
+# Build the partition H-tree in the band
+# Each partition adds its own insertion below its pin, so the pins are reached first and the top's registers later.
+set partitions {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [[$inst findITerm core_clk] getBBox]
+    lappend partitions [list $inst [$box xCenter] [expr {[$box yMax] + round($spine_offset * $dbu)}]]
+  }
+}
+set partitions [lsort -integer -index 1 $partitions]
+set partition_root [place_buffer $partition_root_buffer partition_clock_root $core_root_net {*}$mux_location]
+set pin_y [lindex $partitions 0 2]
+set middle [expr {([lindex $partitions 0 1] + [lindex $partitions end 1]) / 2}]
+set trunk [place_trunk partition_clock_trunk [[$partition_root findITerm Y] getNet] $mux_location [list $middle $pin_y]]
+set trunk_net [[$trunk findITerm Y] getNet]
+foreach {first second} $partitions {
+  set branch_x [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+  set branch [place_buffer $trunk_buffer partition_clock_branch_$branch_x $trunk_net $branch_x $pin_y]
+  foreach entry [list $first $second] {
+    set iterm [[lindex $entry 0] findITerm core_clk]
+    $iterm disconnect
+    $iterm connect [[$branch findITerm Y] getNet]
+  }
+}
+set partitions [lmap entry $partitions {lindex $entry 0}]
+
+# Split the clock gates below the root
+# Each copy drives a local group of flops without a buffer, so the tree balances the copies, not gates whose flops spread over 350 um.
+proc bisect {entries limit span} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= $limit && ($width + $height <= $span || [llength $entries] <= 2)} {
+    return [list $entries]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
+}
+
+set span_dbu [expr {round($clock_gate_span * $dbu)}]
+set gates [lmap inst [$block_db getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] && $inst ne $datapath_gate ? $inst : [continue]}
+}]
+set copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set entries [lmap iterm [$gated_net getITerms] {
+    expr {[$iterm isInputSignal] ? [list $iterm {*}[[$iterm getInst] getLocation]] : [continue]}
+  }]
+  set part 0
+  foreach group [bisect $entries $clock_gate_fanout $span_dbu] {
+    set members [lmap entry $group {lindex $entry 0}]
+    if {$part == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block_db [$gate getMaster] "[$gate getName]_copy$part"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block_db "[$gated_net getName]_copy$part"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+    incr part
+
+    # Place the copy at its flops
+    set x_sum 0
+    set y_sum 0
+    foreach entry $group {
+      incr x_sum [lindex $entry 1]
+      incr y_sum [lindex $entry 2]
+    }
+    set count [llength $group]
+    $copy swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    $copy setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "split [llength $gates] clock gates with $copies copies"
+
+# Group the ungated flops behind leaf buffers
+# The buffer stands in for a gate copy, so that ungated and gated flops hang the same number of stages below the tree.
+set groups 0
+foreach branch_net [list $core_root_net $datapath_net] {
+  set entries {}
+  foreach iterm [$branch_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend entries [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {![llength $entries]} {
+    continue
+  }
+  foreach group [bisect $entries $clock_gate_fanout $span_dbu] {
+    set x_sum 0
+    set y_sum 0
+    foreach entry $group {
+      incr x_sum [lindex $entry 1]
+      incr y_sum [lindex $entry 2]
+    }
+    set count [llength $group]
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $ungated_leaf_cell] clock_leaf_$groups]
+    set leaf_net [odb::dbNet_create $block_db clock_leaf_${groups}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $buffer setPlacementStatus PLACED
+    incr groups
+  }
+}
+puts "drove the ungated flops and latches by $groups leaf buffers"
+
+# Put the register branch behind its own root buffer
+set register_root [place_buffer $trunk_buffer register_clock_root $core_root_net {*}$mux_location]
+set register_net [[$register_root findITerm Y] getNet]
+foreach iterm [$core_root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $datapath_gate && $inst ne $partition_root && $inst ne $register_root} {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+}
+
+# Keep the root gate beside the root mux
+$datapath_gate swapMaster [[ord::get_db] findMaster $root_gate_cell]
+$datapath_gate setLocation {*}$mux_location
+$datapath_gate setPlacementStatus FIRM
+lappend ::trunk_cells $datapath_gate
+
+# Run a trunk from each branch root to its loads
+# The register loads east of the west area (descriptor registers and chain-start latches by the partitions) get a trunk of their own, because the west tree reached them 100 ps late.
+set bank_row_x [tcl::mathfunc::min {*}[lmap entry $bank_clocks {lindex [[lindex $entry 0] getLocation] 0}]]
+set tap_nets {}
+set tap_loads {}
+foreach {name branch_net side} [list register $register_net west register_east $register_net east datapath $datapath_net all] {
+  set loads {}
+  foreach iterm [$branch_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    if {$side eq "all" || ($side eq "west") == ($x < $bank_row_x)} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set centre [list [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
+  set driver [net_driver $branch_net]
+  set tap [place_trunk ${name}_clock_trunk $branch_net [$driver getLocation] $centre]
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+  lappend tap_loads {*}$loads
+  puts [format "%s tree: %d loads from a trunk to %.1f %.1f" $name [llength $loads] \
+    [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+}
+
+# Build the trees below the taps
+# Only the tap nets are listed, so the trunks stay as placed and each gate copy keeps its flops unbuffered.
+# Long tree wires are repaired, because the sparse east register tree had 290 ps of wire in one net at global route.
+clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf [lindex $cts_buffers end] \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
+
+# Reconnect any tree load that the tree builder left without a net to the net of its nearest neighbour
+# Gate copies of interleaved registers can sit on one point, and the builder dropped one such sink in each of two runs, leaving its flops unclocked.
+set dropped 0
+foreach iterm $tap_loads {
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  set distance 0
+  foreach other $tap_loads {
+    if {[$other getNet] eq "NULL"} {
+      continue
+    }
+    lassign [[$other getInst] getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $other
+      set distance $d
+    }
+  }
+  $iterm connect [$nearest getNet]
+  incr dropped
+  puts "reconnected [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [[$nearest getNet] getName]"
+}
+puts "reconnected $dropped tree loads"
+
+# Release the trunks to the legalizer
+foreach inst $::trunk_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# Read the partition's own mean insertion at SS
+# The views stage records the mean beside the Liberty view, which gives only the earliest and latest register.
+set partition_insertion ""
+set record $partition_build/ctb_port_SS.insertion
+if {[file exists $record]} {
+  set channel [open $record]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "core_clk"} {
+      set partition_insertion [lindex $line 1]
+    }
+  }
+  close $channel
+}
+if {$partition_insertion eq ""} {
+  set channel [open $partition_build/ctb_port_SS.lib]
+  set view [read $channel]
+  close $channel
+  regexp {pin\("core_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> early
+  regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> late
+  set partition_insertion [expr {($early + $late) / 2.0}]
+}
+puts [format "partition core_clk insertion %.1f ps below its pin" $partition_insertion]
+
+# Find the clock net one stage up
+proc parent_net {net} {
+  set inst [net_driver $net]
+  if {$inst eq ""} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [string match HB* $master]} {
+    return [[$inst findITerm A] getNet]
+  }
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# Find the driver input of a leaf
+proc leaf_driver {net} {
+  set inst [net_driver $net]
+  if {$inst eq ""} {
+    return ""
+  }
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [$inst findITerm $pin]
+}
+
+# Name the branch of a clock net
+proc branch_of {net} {
+  global register_net datapath_net
+  for {set depth 0} {$depth < 40 && $net ne "" && $net ne "NULL"} {incr depth} {
+    if {$net eq $register_net} {
+      return register
+    }
+    if {$net eq $datapath_net} {
+      return datapath
+    }
+    set net [parent_net $net]
+  }
+  return ""
+}
+
+# Update timing after clock edits
+proc refresh_timing {} {
+  read_sdc $::sdc_func
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Measure each leaf at SS, in ps
+proc leaf_arrivals {} {
+  refresh_timing
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set corner [lindex [dict keys $means] 0]
+  set leaves [dict create]
+  dict for {pin corners} $pins {
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set arrivals [dict create]
+  dict for {net times} $leaves {
+    dict set arrivals $net [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
+  return $arrivals
+}
+
+# Measure a pin at SS, in ps
+proc pin_arrival {name} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  if {![dict size $times]} {
+    return ""
+  }
+  set clock [lindex [dict keys $times] 0]
+  set corner [lindex [dict keys [dict get $times $clock]] 0]
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Measure the partition pins and branch means
+proc branch_means {} {
+  global partitions
+  set sums [dict create register {0.0 0} datapath {0.0 0}]
+  dict for {net entry} [leaf_arrivals] {
+    lassign $entry arrival count
+    set branch [branch_of $net]
+    if {$branch ne ""} {
+      lassign [dict get $sums $branch] sum total
+      dict set sums $branch [list [expr {$sum + $arrival * $count}] [expr {$total + $count}]]
+    }
+  }
+  set means [dict create]
+  foreach partition $partitions {
+    dict set means [$partition getName] [pin_arrival [$partition getName]/core_clk]
+  }
+  dict for {branch entry} $sums {
+    lassign $entry sum total
+    dict set means $branch [expr {$total ? $sum / $total : 0.0}]
+  }
+  return $means
+}
+
+# Delay the branches to the target
+# The target is the latest partition pin plus the partition's own insertion, or the slower branch if that is later.
+# The datapath chain goes ahead of the root gate, which stays the first cell of its branch.
+set_propagated_clock [all_clocks]
+set branch_inputs [dict create register [$register_root findITerm A] datapath [$datapath_gate findITerm CLK]]
+set means [branch_means]
+set latest_pin [tcl::mathfunc::max {*}[lmap partition $partitions {dict get $means [$partition getName]}]]
+set target [tcl::mathfunc::max [expr {$latest_pin + $partition_insertion}] [dict get $means register] [dict get $means datapath]]
+set delays 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  puts [format "delay pass %d: partition pins %s ps, register branch %.1f ps, datapath branch %.1f ps, target %.1f ps" $pass \
+    [join [lmap partition $partitions {format %.1f [dict get $means [$partition getName]]}] ", "] \
+    [dict get $means register] [dict get $means datapath] $target]
+  set changed 0
+  foreach partition $partitions {
+    set count [expr {int(floor(($target - $partition_insertion - [dict get $means [$partition getName]]) / $delay_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      buffer_ahead [$partition findITerm core_clk] $delay_cell clock_delay_$delays
+      incr delays
+      incr changed
+    }
+  }
+  foreach branch {register datapath} {
+    set count [expr {int(floor(($target - [dict get $means $branch]) / $delay_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      buffer_ahead [dict get $branch_inputs $branch] $delay_cell clock_delay_$delays
+      incr delays
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  set means [branch_means]
+}
+puts "delayed the branches and partition pins with $delays buffers"
+
+# Find the launch flop of a pin
 proc launch_flop {iterm} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -90,27 +530,31 @@ proc launch_flop {iterm} {
   return ""
 }
 
-# Find the net one stage above a clock net, at the input of its buffer or gate
-proc parent_net {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+# Measure each bank's lead at SS, in ps
+proc bank_leads {taps} {
+  refresh_timing
+  set leads [dict create]
+  dict for {bank entry} $taps {
+    set times [lmap flop [dict get $entry flops] {
+      set time [pin_arrival $flop/CLK]
+      expr {$time eq "" ? [continue] : $time}
+    }]
+    set pin_time [pin_arrival $bank/clk]
+    if {![llength $times] || $pin_time eq ""} {
+      puts "no clock arrival at $bank/clk or its launch registers"
+      dict set leads $bank 0.0
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      return [[$inst findITerm A] getNet]
-    }
-    if {[string match ICG* $master]} {
-      return [[$inst findITerm CLK] getNet]
-    }
+    dict set leads $bank [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $pin_time}]
   }
-  return ""
+  return $leads
 }
 
-# Hang each bank clock pin one stage above the clock net of most of its launch registers
-# The tap is meant to clock the bank ahead of the registers that write it, for its 50 ps hold time.
-set ::ram_taps {}
+# Tap the banks ahead of their launch registers
+# Each bank clock pin gets a buffer that leads the registers writing or reading it by 30 to 50 ps at SS, which eases its 50 ps hold time.
+# Every bank starts on the leaf of most of its launch registers and climbs one stage a pass, so that each pass needs one timing update.
+set taps [dict create]
+set index 0
 foreach entry $bank_clocks {
   lassign $entry bank root_net
   set leaves [dict create]
@@ -126,16 +570,79 @@ foreach entry $bank_clocks {
     lappend flops [$flop getName]
     dict incr leaves [[[$flop findITerm CLK] getNet] getName]
   }
-  set tap $root_net
-  if {[dict size $leaves]} {
-    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set parent [parent_net [$block_db findNet $leaf_name]]
-    if {$parent ne "" && $parent ne "NULL"} {
-      set tap $parent
+  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $bank_clock_buffer] bank_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block_db bank_clock_buffer_${index}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  [$bank findITerm clk] connect $buffer_net
+  set pin_box [[$bank findITerm clk] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set tap [$block_db findNet $leaf_name]
+  [$buffer findITerm A] connect $tap
+  dict set taps [$bank getName] [dict create flops [lsort -unique $flops] input [$buffer findITerm A] tap $tap index $index pads 0]
+  incr index
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set leads [bank_leads $taps]
+  set changed 0
+  dict for {bank entry} $taps {
+    set lead [dict get $leads $bank]
+    set input [dict get $entry input]
+    if {$lead < 30.0} {
+      set parent [parent_net [dict get $entry tap]]
+      if {$parent ne "" && $parent ne "NULL" && [branch_of $parent] ne ""} {
+        $input disconnect
+        $input connect $parent
+        dict set taps $bank tap $parent
+        incr changed
+      }
     }
   }
-  [$bank findITerm clk] connect $tap
-  set flops [lsort -unique $flops]
-  lappend ::ram_taps [list [$bank getName] clk $flops]
-  puts "[$bank getName]/clk on [$tap getName], [llength $flops] launch registers over [dict size $leaves] clock nets"
+  if {!$changed} {
+    break
+  }
+}
+# Pad the early leaves
+# Each pass counts from fresh arrivals, because a buffer ahead of a gate copy lightens the net above it and speeds that net's other leaves.
+# Late leaves stay as they are: moving their drivers up a stage loaded the stages above and made their other leaves late.
+set pads 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set early 0
+  dict for {net entry} [leaf_arrivals] {
+    lassign $entry arrival count
+    set input [leaf_driver $net]
+    if {$input eq "" || [branch_of $net] eq "" || $arrival >= $target - $clock_balance_window} {
+      continue
+    }
+    incr early
+    set count [expr {max(1, int(round(($target - $arrival) / $balance_step)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      buffer_ahead $input $balance_cell clock_balance_$pads
+      incr pads
+    }
+  }
+  puts "balance pass $pass: $early early leaves"
+  if {!$early} {
+    break
+  }
+}
+puts "balanced the leaves with $pads delay buffers"
+
+# Pad the banks that the leaf padding left more than 50 ps ahead
+# The taps are chosen before the leaves are padded, because a tap climbing through the padding buffers overshot by up to 220 ps.
+set leads [bank_leads $taps]
+dict for {bank entry} $taps {
+  set count [expr {min(4, int(round(([dict get $leads $bank] - 40.0) / $balance_step)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    buffer_ahead [dict get $entry input] $balance_cell bank_clock_pad_[dict get $entry index]_$k
+  }
+}
+set leads [bank_leads $taps]
+set ::ram_taps {}
+dict for {bank entry} $taps {
+  lappend ::ram_taps [list $bank clk [dict get $entry flops]]
+  puts [format "%s/clk from %s, %.1f ps ahead of %d launch registers" $bank [[dict get $entry tap] getName] \
+    [dict get $leads $bank] [llength [dict get $entry flops]]]
 }

@@ -11,7 +11,8 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Spread pins evenly along the north or west edge between two coordinates
+# Spread pins evenly along the north or west edge between two coordinates, each on a routing track of its layer
+# A west pin lies across its horizontal layer and on a track, because the detailed router found no access point on the earlier slivers (DRT-0074).
 proc place_along {names side start end} {
   global die_height pin_layer pin_layer_west
   set count [llength $names]
@@ -20,13 +21,27 @@ proc place_along {names side start end} {
   }
   set step [expr {($end - $start) / $count}]
   set layer [expr {$side eq "north" ? $pin_layer : $pin_layer_west}]
-  set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set tracks [expr {$side eq "north" ? [$grid getGridX] : [$grid getGridY]}]
   set i 0
   foreach name $names {
-    set along [expr {$start + ($i + 0.5) * $step}]
-    set location [expr {$side eq "north" ? [list $along $die_height] : [list 0 $along]}]
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width 0.4] \
-      -force_to_die_boundary -placed_status
+    set along [ord::microns_to_dbu [expr {$start + ($i + 0.5) * $step}]]
+    set nearest [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $along) < abs($nearest - $along)} {
+        set nearest $track
+      }
+    }
+    set along [ord::dbu_to_microns $nearest]
+    if {$side eq "north"} {
+      place_pin -pin_name $name -layer $layer -location [list $along $die_height] -pin_size [list $width 0.4] \
+        -force_to_die_boundary -placed_status
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list 0 $along] -pin_size [list 0.4 $width] \
+        -force_to_die_boundary -placed_status
+    }
     incr i
   }
 }

@@ -88,3 +88,32 @@ set scan_chain_starts {
 }
 set scan_start_clock core_clk
 set scan_order_script flow/ctb_top/scan_order.tcl
+
+# Core tree
+# LVT clock buffers, since the partitions' own insertion leaves the top little of the core_clk limit
+set partition_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 100.0
+set spine_offset 3.0
+set root_gate_cell ICGx5_ASAP7_75t_R
+set clock_gate_cell ICGx5_ASAP7_75t_R
+set clock_gate_fanout 20
+set clock_gate_span 30
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 30
+set cts_cluster_diameter 50
+set delay_cell BUFx4_ASAP7_75t_R
+set delay_step 30.0
+set balance_cell HB2xp67_ASAP7_75t_R
+set balance_step 40.0
+set clock_balance_window 25.0
+set bank_clock_buffer BUFx4_ASAP7_75t_R
+set ungated_leaf_cell BUFx4_ASAP7_75t_R
+
+# Routing
+set route_adjustments {M2 0.25 M3 0.15 M4 0.2 M5 0.15 M6 0.2 M7 0.15}
+set route_setup_margin 20
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Layout
+set hard_macros {ctb_port}

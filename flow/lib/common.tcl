@@ -67,11 +67,12 @@ foreach macro $kit_macros {
   }
 }
 
-# Read the hardened partition views at the top
-set partition_lef build/ctb_port/ctb_port.lef
+# Read the hardened partition views at the top, from a snapshot folder if PARTITION_BUILD names one
+set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/ctb_port"}]
+set partition_lef $partition_build/ctb_port.lef
 if {$block eq "ctb_top"} {
   foreach corner $corners {
-    set view build/ctb_port/ctb_port_$corner.lib
+    set view $partition_build/ctb_port_$corner.lib
     if {![file exists $view]} {
       continue
     }

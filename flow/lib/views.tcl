@@ -33,3 +33,22 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
   puts "wrote $build/$design.lef"
 }
+
+# Record the mean clock arrival at the registers of each clock, which the top's tree is balanced against
+# The Liberty view gives only the earliest and latest register, so the mean is written beside it.
+set channel [open $build/${design}_$corner.insertion w]
+foreach clock [get_clocks *] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals]} {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "%s %.1f %d" [get_name $clock] $mean [llength $arrivals]]
+    puts [format "%s: mean register clock arrival %.1f ps over %d registers" [get_name $clock] $mean [llength $arrivals]]
+  }
+}
+close $channel
