@@ -159,3 +159,17 @@ Next steps
 3. Buffer ``scan_mode`` to the kept clock muxes.
 4. Bring the late clock leaves forward (see Top clock tree, Open), which also
    moves the lane phase register and the output registers to the mean.
+
+Gate copy without a clock
+-------------------------
+
+The routed top has one gate copy whose clock pin is on no net
+(``u_read_sequencer.gen_entry[0].u_entry_gate.clock_gate_copy53``), so
+``fifo_entry[412]`` and ``[418]`` never load and every gate-level bench run
+fails on block 4 of each frame. ``flow/ctb_top/clock.tcl`` now reconnects
+every copy after the tree is built. The tree stage was run again with it on
+the canonical placement (``build/top_dev/verify``): a query of every ICG's
+clock net found 0 of 1,235 gates undriven, where the same query on the
+canonical tree-stage database found this one copy. Insertion and skew were
+unchanged (core_clk 659.9 ps mean, 807.5 ps max, 202.3 ps skew at SS). The
+top has not been routed again with the fix.

@@ -81,8 +81,10 @@ sign-off command.
   was left with its clock pin undriven, so `fifo_entry[412]` and `[418]` never
   load. That single fault fails gatesim, equiv, rtl, crossings, structure and
   constrained at the top, and stops its power and IR checks. The script now
-  reconnects every copy, and the tree stage has not been rerun through
-  routing with it.
+  reconnects every copy. The tree stage rerun with it on the same placement
+  left none of the 1,235 gates without a clock (against one in the routed
+  top), with the same insertion and skew, but the top has not been routed
+  again with it.
 - At the top the MAC inputs count from the ideal clock edge, because the
   sign-off's mean arrival sees no receive register outside the partitions, so
   they miss hold by 235 ps at SS while the partition's own run passes them.
