@@ -245,6 +245,23 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
+# Report the MAC inputs on their own
+# At the top, sign-off counts their budget from the ideal receive clock, since the registers that capture them lie inside the hardened partitions; only flat timing sees those registers.
+set mac_inputs [get_ports {rx?_tvalid rx?_tdata[*] rx?_tkeep[*] rx?_tlast rx?_tuser}]
+if {![llength $mac_inputs]} {
+  fail "no MAC input ports found"
+}
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -from $mac_inputs -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
+    fail "no $check path from the MAC inputs"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  puts [format "%s: MAC inputs %-5s slack %.1f ps, %s to %s" $label $check $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # Measure core_clk at every register of the top and of the partitions
 # Arrivals are taken midway between early and late with the derates removed, because insertion and skew are nominal figures.
 if {$mode eq "func"} {

@@ -183,6 +183,15 @@ A session fails on any of the following:
   parasitics
 - a stop without its own verdict (a Tcl error, a crash, or 30 minutes)
 
+Each session also prints the worst setup and hold path from the MAC inputs
+(``rx?_tvalid``, ``rx?_tdata``, ``rx?_tkeep``, ``rx?_tlast``, ``rx?_tuser``)
+on lines of their own, because at the top ``signoff`` counts their budget from
+the ideal receive clock: the mean arrival that the budget counts from is
+taken without the registers inside hardened blocks, and every register that
+captures a MAC input lies inside a partition. Flat timing sees those
+registers, so its MAC-input lines stand in for sign-off's hold figure on these
+ports. They are part of the session's setup and hold totals.
+
 Each SPEF's count of annotated drivers is printed as it is read. Drivers
 without a load are left out of the count, because they get no net in a SPEF
 (spare tree leaves, the tree's load cells and unconnected placement buffers,
