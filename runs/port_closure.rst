@@ -200,3 +200,128 @@ partition's row of ``runs/signoff.csv``. It failed only because the pending
 row for that record was still listed, and the row was then removed. The next
 full run, with the same command without ``--record``, ended in ``SIGNOFF
 PASS ctb_port: 28 passed``.
+
+Direct gate copies and an LVT tree
+----------------------------------
+
+Every gated flop sat a gate and a leaf buffer below an RVT trunk, so the
+partition took 341.1 ps mean and 375.3 ps latest of core_clk insertion and
+256.7 / 262.4 ps of rx_clk at SS after extraction, over the rx share of
+250 ps and leaving the top less than 255 ps of the 595 ps core_clk limit.
+The stages of the main core path, routed at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - leaf buffers, RVT tree (ps)
+     - direct copies, LVT tree (ps)
+   * - port and wire to the root
+     - 37.0
+     - 31.9
+   * - root buffer
+     - 61.5 (BUFx12, RVT)
+     - 30.8 (BUFx12f, LVT)
+   * - tree levels 1 and 2
+     - 42.0, 46.2
+     - 30.0, 33.2
+   * - last tree buffer
+     - 49.5 (BUFx8)
+     - 36.8 (BUFx12f, LVT)
+   * - trunk wires
+     - 13.3
+     - 20.5
+   * - clock gate and its wire
+     - 46.1
+     - 33.2
+   * - leaf buffer and its wire
+     - 46.8
+     - none
+
+``flow/ctb_port/clock.tcl`` now splits each gate into copies of at most 16
+flops within 30 um of half-perimeter, each at the centre of its flops and
+sized ICGx3, ICGx4 or ICGx5 (LVT) for its estimated load, with no buffer
+below it. The trees are built with LVT buffers (BUFx12f root, BUFx4, BUFx8
+and BUFx12), the builder clusters the copies 12 at a time within 30 um, and
+the tree buffers that drive copies become BUFx12f. The SRAM clock buffers are
+LVT BUFx8, because a BUFx4 gave the SRAM clock pins 78 ps of slew at SS and,
+under the faster rx tree, led the write clocks by only 13 to 26 ps. The
+balancing pass upsizes late copies and takes early flops off a trunk net
+behind a BUFx6f. The LVT clock cells depart from the plan's RVT clock
+buffers, for the reason given in the Top clock tree record.
+
+Tree-stage trials (placement parasitics, after repair; mean / max / skew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rx_clk SS (ps)
+     - core_clk SS (ps)
+     - setup / hold (ps)
+     - hold buffers, func + shift
+   * - leaf buffers, RVT tree
+     - 250.4 / 269.7 / 35.8
+     - 310.7 / 340.5 / 55.4
+     - +37.5 / +6.1
+     - 1,848 + 128
+   * - direct copies, LVT, a buffer at the core_clk pin
+     - 178.3 / 187.2 / 18.7
+     - 235.3 / 253.0 / 36.8
+     - +34.5 / +8.4
+     - 768 + 65
+   * - no pin buffer, BUFx12f root and last level (adopted)
+     - 164.5 / 171.8 / 17.7
+     - 216.2 / 234.7 / 33.0
+     - +57.4 / +7.5
+     - 847 + 62
+   * - clusters of 24 within 40 um (dropped)
+     - 170.4 / 181.9 / 22.7
+     - 216.2 / 234.6 / 40.6
+     - +54.9 / +1.3
+     - 1,579 + 82
+
+Routed and extracted, from ``make check-clocks BLOCK=ctb_port`` and the
+sign-off run of the adopted tree (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - leaf buffers, RVT tree
+     - direct copies, LVT tree
+   * - core_clk at SS, mean / max / skew (ps)
+     - 341.1 / 375.3 / 67.6
+     - 217.0 / 235.5 / 36.7
+   * - core_clk at FF, mean / max / skew (ps)
+     - 178.2 / 193.1 / 36.0
+     - 128.5 / 142.5 / 29.5
+   * - rx_clk at SS, mean / max / skew (ps)
+     - 256.7 / 262.4 / 19.5
+     - 161.4 / 170.3 / 17.3
+   * - clock-pin slew at TT (ps)
+     - 44.1
+     - 40.9
+   * - setup at SS / hold (ps)
+     - +3.7 / +2.4
+     - +18.5 / +3.6
+   * - hold cells, share of standard-cell area
+     - 2,120, 5.36% (scan inputs 4.45%)
+     - 1,107, 2.74% (scan shift 1.88%)
+   * - mean insertion recorded with the SS view, core / rx (ps)
+     - 319.6 / 240.8
+     - 202.8 / 144.9
+   * - clock power in the sign-off power run (mW)
+     - 2.02
+     - 4.19
+
+The routed run had no router or antenna violation, and global route added
+198 hold buffers. Sign-off passed every check, drc included; the record
+check failed only because the partition's figures had moved (cell area
+4,125 against 4,033 um2, power 27.16 against 24.99 mW, timed endpoints
+28,587 against 26,701), and the row was written again with ``--record``.
+The always-on tree now reaches 1,356 gate copies instead of 413 gates, so
+clock power doubled, which works against the idle power ratio. The settings
+``leaf_fanout`` and ``leaf_span`` in ``flow/ctb_port/setup.tcl`` are no
+longer read, and stay until the partition is synthesized again, since that
+file is an input of synthesis.

@@ -80,26 +80,19 @@ proc scan_enable_net {inst} {
   return ""
 }
 
-# Build every gated branch as a gate and one level of leaf buffers
-# Placement spreads a counter's 32 flops over the whole die in bit order, so a gate that drove them directly saw up to 269 ps
-# of clock slew at TT after routing. The flops of each gate are grouped into leaves of at most leaf_fanout flops within
-# leaf_span um of half-perimeter, each with a buffer at its centre sized for its estimated load, and the leaves into gate
-# copies of at most 6 leaves within 45 um, each copy at the centre of its leaves. Every gated flop then sits one gate and one
-# buffer below the trunk.
+# Split each clock gate into copies that drive their flops directly
+# A gate with a buffer below it cost one more stage on every gated flop, about 45 ps of the insertion at SS. Placement spreads a
+# counter's 32 flops over the whole die in bit order, so each copy takes at most copy_fanout flops within copy_span um of
+# half-perimeter, sits at their centre and is sized for its pins and wire. The copies are LVT for the same reason as the trees.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set leaf_span_dbu [expr {$leaf_span * $dbu}]
-set copy_fanout 6
-set copy_span [expr {45 * $dbu}]
-set leaf_sizes {7 BUFx4_ASAP7_75t_R 14 BUFx6f_ASAP7_75t_R 1e9 BUFx12_ASAP7_75t_R}
-set leaf_input {BUFx4_ASAP7_75t_R 0.54 BUFx6f_ASAP7_75t_R 1.2 BUFx12_ASAP7_75t_R 1.2}
-set gate_sizes {9 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R 1e9 ICGx5_ASAP7_75t_R}
+set copy_fanout 16
+set copy_span [expr {30 * $dbu}]
+set gate_sizes {6 ICGx3_ASAP7_75t_L 10 ICGx4_ASAP7_75t_L 1e9 ICGx5_ASAP7_75t_L}
 set gates [lmap inst [$block_db getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 set copies 0
-set leaf_count 0
 set enables_moved 0
-set ::leaf_gates [dict create]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set entries [lmap iterm [$gated_net getITerms] {
@@ -108,19 +101,11 @@ foreach gate $gates {
   if {![llength $entries]} {
     continue
   }
-
-  # Group the flops into leaves, and the leaves into copies
-  set leaves {}
-  foreach leaf [bisect $entries $leaf_fanout $leaf_span_dbu] {
-    lassign $leaf members span
-    lappend leaves [list $members {*}[centre $members] $span]
-  }
   set part 0
-  foreach copy_group [bisect $leaves $copy_fanout $copy_span] {
-    lassign $copy_group copy_leaves copy_extent
+  foreach group [bisect $entries $copy_fanout $copy_span] {
+    lassign $group members span
     if {$part == 0} {
       set copy $gate
-      set copy_net $gated_net
     } else {
       set copy [odb::dbInst_create $block_db [$gate getMaster] "[$gate getName]_copy$part"]
       foreach pin {CLK ENA SE} {
@@ -128,47 +113,27 @@ foreach gate $gates {
       }
       set copy_net [odb::dbNet_create $block_db "[$gated_net getName]_copy$part"]
       [$copy findITerm GCLK] connect $copy_net
-      incr copies
-    }
-
-    # Drive each leaf by a buffer sized for its flops and wire
-    set copy_load [expr {0.2 * ($copy_extent / $dbu + 2 * [llength $copy_leaves])}]
-    set index 0
-    foreach leaf $copy_leaves {
-      lassign $leaf members x y span
-      set load [expr {0.5 * [llength $members] + 0.19 * $span / $dbu * (0.6 + 0.2 * sqrt([llength $members]))}]
-      set master [size_for $load $leaf_sizes]
-      set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] "[$copy getName]_leaf$index"]
-      set leaf_net [odb::dbNet_create $block_db "[$copy_net getName]_leaf$index"]
-      [$buffer findITerm A] connect $copy_net
-      [$buffer findITerm Y] connect $leaf_net
       foreach entry $members {
         set iterm [lindex $entry 0]
         $iterm disconnect
-        $iterm connect $leaf_net
+        $iterm connect $copy_net
       }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      dict set ::leaf_gates [$buffer getName] [$copy getName]
-      set copy_load [expr {$copy_load + [dict get $leaf_input $master]}]
-      incr index
-      incr leaf_count
+      incr copies
     }
     incr part
 
-    # Size the gate for its leaf buffers and place it at their centre
-    $copy swapMaster [[ord::get_db] findMaster [size_for $copy_load $gate_sizes]]
-    $copy setLocation {*}[centre $copy_leaves]
+    # Size the copy for its flops and wire and place it at their centre
+    set load [expr {0.5 * [llength $members] + 0.19 * $span / $dbu * (0.6 + 0.2 * sqrt([llength $members]))}]
+    $copy swapMaster [[ord::get_db] findMaster [size_for $load $gate_sizes]]
+    $copy setLocation {*}[centre $members]
     $copy setPlacementStatus PLACED
 
-    # Take the scan enable from a flop of the copy's own leaves
+    # Take the scan enable from one of the copy's own flops
     # The gate's scan-enable net was buffered for the gate before it was split, and copies hung on it far away saw 0.48 ns of slew.
     set local_enable ""
-    foreach leaf $copy_leaves {
-      foreach entry [lindex $leaf 0] {
-        if {$local_enable eq ""} {
-          set local_enable [scan_enable_net [[lindex $entry 0] getInst]]
-        }
+    foreach entry $members {
+      if {$local_enable eq ""} {
+        set local_enable [scan_enable_net [[lindex $entry 0] getInst]]
       }
     }
     if {$local_enable ne ""} {
@@ -178,16 +143,39 @@ foreach gate $gates {
     }
   }
 }
-puts "split [llength $gates] clock gates into [expr {[llength $gates] + $copies}] gates with $leaf_count leaf buffers"
+puts "split [llength $gates] clock gates into [expr {[llength $gates] + $copies}] copies"
 puts "moved the scan enable of $enables_moved gates onto a flop's scan-enable net"
 
-# Build the trunks from both ports to the gates and the ungated flops, with RVT buffers
-# Only the port nets are listed, so the gated nets keep their gate as their only driver.
-# Clock wires are estimated on M5, and the trunks keep the default rule because repair after the tree fails on NDR nets.
-clock_tree_synthesis -clk_nets {rx_clk core_clk} -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# Build the trees from both ports to the gate copies and the ungated flops, with LVT buffers
+# With RVT buffers the core trunk took 186 ps of the 312 ps mean insertion at SS, 40 to 55 ps a stage; LVT took 141 ps.
+# Only the port nets are listed, so each gated net keeps its copy as its only driver. The builder clusters the copies like
+# macros, here at most 12 within 30 um. Clock wires are estimated on M5, and the trunks keep the default rule because repair
+# after the tree fails on NDR nets.
+clock_tree_synthesis -clk_nets {rx_clk core_clk} -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+
+# Upsize the tree buffers that drive gate copies
+# The builder's BUFx8 took 45 ps into a cluster of copies and its wire, a BUFx12f 35 ps.
+set upsized 0
+foreach inst [$block_db getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set drives_gates 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_gates 1
+    }
+  }
+  if {$drives_gates} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    incr upsized
+  }
+}
+puts "upsized $upsized tree buffers that drive gate copies"
 
 # Find the net one stage above a clock net, at the input of its buffer or gate
 proc parent_net {net} {
@@ -234,14 +222,10 @@ proc parent_driver {net} {
 }
 
 # Find the buffer or gate that drives a clock leaf, and its clock input
-# A leaf buffer behind a gate answers for its gate, whose clock input is moved for all of its leaves.
 proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[dict exists $::leaf_gates [$inst getName]]} {
-        set inst [[ord::get_db_block] findInst [dict get $::leaf_gates [$inst getName]]]
-      }
       set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       return [$inst findITerm $pin]
     }
@@ -283,7 +267,7 @@ foreach clock {rx_clk core_clk} {
         continue
       }
       set driver [parent_driver $net]
-      if {[dict exists $::leaf_gates [$driver getName]]} {
+      if {[string match ICG* [[$driver getMaster] getName]]} {
         lappend late_leaves [list $driver $arrival]
       }
       if {[mixed_net $net]} {
@@ -336,14 +320,14 @@ foreach clock {rx_clk core_clk} {
         }]
         set name clock_balance_$pads
         puts [format "split %d flops off %s at %.1f ps" [llength $pins] [$net getName] [expr {$arrival * 1e12}]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins $pins -buffer_name $name -net_name ${name}_net
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [$net getName] -load_pins $pins -buffer_name $name -net_name ${name}_net
         incr pads
         incr changed
       }
     }
 
-    # Upsize the buffers of late leaves behind a gate, whose copy as a whole may lie within the window
-    set upsize {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+    # Upsize the gate copies of late leaves, whose trunk net as a whole may lie within the window
+    set upsize {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
     foreach leaf $late_leaves {
       lassign $leaf buffer arrival
       set master [[$buffer getMaster] getName]
@@ -420,7 +404,8 @@ proc ram_lead {ram pin flops} {
 
 # Drive each SRAM clock pin by a buffer of its own, tapped from the trunk above its launch registers
 # The SRAM then takes its edge 30 to 50 ps ahead of the registers that write or read it, which eases its 50 ps hold time.
-# Each clock pin loads 25 fF, so a pin hung on a shared net would slow the registers beside it.
+# Each clock pin loads 25 fF, so a pin hung on a shared net would slow the registers beside it. The buffer is an LVT BUFx8,
+# because a BUFx4 gave the pin 78 ps of slew at SS and, below the faster rx tree, led the write clocks by only 13 to 26 ps.
 set ram_side {wclk {wen_in waddr_in* wdata_in* wmask_in*} rclk {ren_in raddr_in*}}
 set ::ram_taps {}
 set index 0
@@ -448,7 +433,7 @@ foreach entry $ram_clocks {
   }
   set flops [lsort -unique $flops]
   set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ram_clock_buffer_$index]
   set buffer_input [$buffer findITerm A]
   set buffer_net [odb::dbNet_create $block_db ram_clock_buffer_${index}_net]
   [$buffer findITerm Y] connect $buffer_net
