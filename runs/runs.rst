@@ -189,3 +189,12 @@ fix.
      - 0 router violations
      - 64,505 with macros (7,993 standard cells)
      - Top routing and first sign-off
+   * - ctb_top drc alone on the routed top of the run above
+     - sign-off drc
+     - -
+     - -
+     - -
+     - -
+     - 0 beyond stock rules (250 of 1,250 windows)
+     - -
+     - Top DRC

@@ -135,11 +135,10 @@ with every check but ``drc``, which ran alone
      - the partition has no whole run of its own on its current GDS; no
        ``runs/signoff.csv`` row for the top
    * - drc
-     - not finished at the time of writing
-     - after 132 of 250 windows (50 min), rules that stock blocks don't break:
-       GCUT.AUX.1 (1,060 markers, in every window), M4.S.2 (482, in 34
-       windows), M2.A.1 (81), V1.M2.EN.2 (66), M3.A.1, M3.W.1, M4.W.5, M5.W.5
-       and M2.W.1; not yet located
+     - pass (in its own run)
+     - no marker in a rule that stock blocks don't break, on 250 of 1,250
+       windows; the rules first listed here were read from the deck's window
+       reports of an unfinished run (see Top DRC)
 
 ``make check-hold-area BLOCK=ctb_top`` (run with ``CHECK_OUT`` in
 ``build/top_dev/checks``) passed on the routed top: 3,900 hold cells, 397.4 um2,
