@@ -135,3 +135,23 @@ ci-place:
 	  BLOCK=ctb_port BUILD=build/ctb_port STAGE=checks CHECK_MODE=$$mode THREADS=$(THREADS) \
 	    $(FLOW_OPENROAD) -log build/ctb_port/logs/checks_$$mode.log flow/lib/stage.tcl || exit 1; \
 	done
+
+# Hold repair on the routed top, then its final files in place of the finish stage's
+# The repair starts from the routed database and its own extraction in a folder of its own, so that a repeated run never starts from its own result.
+ifeq ($(BLOCK),ctb_top)
+ECO_BUILD = $(FLOW_BUILD)/eco
+ECO_FILES = 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.spef 6_final.gds klayout.lyt
+.PHONY: eco
+eco: $(ECO_BUILD)/6_final.odb
+
+$(FLOW_STAMPS)/eco.sha: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/finish.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
+
+$(ECO_BUILD)/6_final.odb: $(FLOW_STAMPS)/eco.sha
+	@mkdir -p $(ECO_BUILD) && echo "repairing hold on the routed $(BLOCK)"
+	$(FLOW_ENV) STAGE=eco ECO_EXTRACT=1 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_extract.log flow/lib/stage.tcl
+	$(FLOW_ENV) STAGE=eco CORNERS="SS FF" $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco.log flow/lib/stage.tcl
+	$(FLOW_ENV) BUILD=$(ECO_BUILD) STAGE=finish $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_finish.log flow/lib/stage.tcl
+	cd $(ECO_BUILD) && cp $(ECO_FILES) $(CURDIR)/$(FLOW_BUILD)/
+	cp $(ECO_BUILD)/reports/6_final.png $(ECO_BUILD)/reports/6_final_timing.rpt $(FLOW_BUILD)/reports/
+endif

@@ -67,6 +67,11 @@ name = ["xe_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.45]
 
+# Registers that synthesis recodes or merges
+[[retimed]]
+registers = ["u_reg_port.state*", "u_reg_port.wait_count*", "u_reg_port.access_address*", "u_reg_port.request", "u_read_sequencer.command_tag*", "column_write*"]
+reason = "synthesis recodes the register port's state machine and wait count, merges the low access address bits with the statistics address and the command tag with the bank tag, which load the same values, merges equal column write enables, and names the synchronized request by its synchronizer's last stage"
+
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"

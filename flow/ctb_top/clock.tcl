@@ -17,9 +17,13 @@ proc port_mux {port_name} {
 
 # Hold the clock muxes beside their pins
 # The tree builder moves a root mux to the middle of its loads, dont_touch or not, and core_clk then crossed 190 um of wire before it.
+# Each mux is an LVT cell, because the top's share of the receive insertion (port, mux and partition pin) is 100 ps.
 foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   set mux [port_mux $port]
   $mux setPlacementStatus FIRM
+  $mux setDoNotTouch 0
+  $mux swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$mux getMaster] getName] _L]]
+  $mux setDoNotTouch 1
   set inverter [$block_db findInst [string map {clock_mux clock_select_inv} [$mux getName]]]
   if {$inverter ne "NULL"} {
     $inverter setPlacementStatus FIRM
@@ -268,9 +272,55 @@ $datapath_gate setLocation {*}$mux_location
 $datapath_gate setPlacementStatus FIRM
 lappend ::trunk_cells $datapath_gate
 
-# Run a trunk from each branch root to its loads
+# Split the register loads into a west and an east group around two centres
 # The register loads east of the west area (descriptor registers and chain-start latches by the partitions) get a trunk of their own, because the west tree reached them 100 ps late.
+# Each load joins the nearer centre, because a frame tracker gate just east of the bank row's edge, sent to the east tree by position alone, was clocked 230 ps late.
 set bank_row_x [tcl::mathfunc::min {*}[lmap entry $bank_clocks {lindex [[lindex $entry 0] getLocation] 0}]]
+set register_loads [lmap iterm [$register_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set sides [dict create]
+foreach iterm $register_loads {
+  dict set sides $iterm [expr {[lindex [[$iterm getInst] getLocation] 0] < $bank_row_x ? "west" : "east"}]
+}
+for {set round 0} {$round < 10} {incr round} {
+  set sums [dict create west {0 0 0} east {0 0 0}]
+  dict for {iterm side} $sides {
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [dict get $sums $side] sx sy count
+    dict set sums $side [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+  }
+  set centres [dict create]
+  dict for {side entry} $sums {
+    lassign $entry sx sy count
+    if {$count} {
+      dict set centres $side [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+  }
+  if {[dict size $centres] < 2} {
+    break
+  }
+  set moved 0
+  dict for {iterm side} $sides {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {centre point} $centres {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $centre
+        set best_distance $distance
+      }
+    }
+    if {$best ne $side} {
+      dict set sides $iterm $best
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+
+# Run a trunk from each branch root to its loads
 set tap_nets {}
 set tap_loads {}
 foreach {name branch_net side} [list register $register_net west register_east $register_net east datapath $datapath_net all] {
@@ -279,8 +329,7 @@ foreach {name branch_net side} [list register $register_net west register_east $
     if {![$iterm isInputSignal]} {
       continue
     }
-    set x [lindex [[$iterm getInst] getLocation] 0]
-    if {$side eq "all" || ($side eq "west") == ($x < $bank_row_x)} {
+    if {$side eq "all" || ([dict exists $sides $iterm] && [dict get $sides $iterm] eq $side)} {
       lappend loads $iterm
     }
   }
@@ -311,10 +360,29 @@ foreach {name branch_net side} [list register $register_net west register_east $
 # Build the trees below the taps
 # Only the tap nets are listed, so the trunks stay as placed and each gate copy keeps its flops unbuffered.
 # Long tree wires are repaired, because the sparse east register tree had 290 ps of wire in one net at global route.
+# The builder clusters gate copies like macros, here at most 12 within 30 um, as in the partition.
 clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf [lindex $cts_buffers end] \
   -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+
+# Upsize the tree buffers that drive gate copies
+# A BUFx8 took 53 ps into a cluster of 30 copies and its wire on the datapath branch, which sets the top's insertion.
+set upsized 0
+foreach inst [$block_db getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      incr upsized
+      break
+    }
+  }
+}
+puts "upsized $upsized tree buffers that drive gate copies"
 
 # Reconnect any tree load that the tree builder left without a net to the net of its nearest neighbour
 # Gate copies of interleaved registers can sit on one point, and the builder dropped one such sink in each of two runs, leaving its flops unclocked.
@@ -607,17 +675,22 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # Pad the early leaves
 # Each pass counts from fresh arrivals, because a buffer ahead of a gate copy lightens the net above it and speeds that net's other leaves.
 # Late leaves stay as they are: moving their drivers up a stage loaded the stages above and made their other leaves late.
+# The output registers' gate copies aim a little after the target, since xe_tready reaches their enables combinationally and its budget leaves the enables little time.
 set pads 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set early 0
   dict for {net entry} [leaf_arrivals] {
     lassign $entry arrival count
     set input [leaf_driver $net]
-    if {$input eq "" || [branch_of $net] eq "" || $arrival >= $target - $clock_balance_window} {
+    if {$input eq "" || [branch_of $net] eq ""} {
+      continue
+    }
+    set leaf_target [expr {[string match *u_out_gate* [[$input getInst] getName]] ? $target + $output_gate_lag : $target}]
+    if {$arrival >= $leaf_target - $clock_balance_window} {
       continue
     }
     incr early
-    set count [expr {max(1, int(round(($target - $arrival) / $balance_step)))}]
+    set count [expr {max(1, int(round(($leaf_target - $arrival) / $balance_step)))}]
     for {set k 0} {$k < $count} {incr k} {
       buffer_ahead $input $balance_cell clock_balance_$pads
       incr pads
@@ -646,3 +719,123 @@ dict for {bank entry} $taps {
   puts [format "%s/clk from %s, %.1f ps ahead of %d launch registers" $bank [[dict get $entry tap] getName] \
     [dict get $leads $bank] [llength [dict get $entry flops]]]
 }
+
+# Run the tester clock to the receive muxes by one trunk along the band, with a branch down the gap beside each partition, and delay it to the core tree in shift
+# The scan_clk port reached the far receive mux through 600 ps of unbuffered wire, so in shift the receive registers were clocked 350 ps after the core registers that launch into them.
+# Each receive pin is aimed at the register target less the partition's receive insertion and a lead, so that the receive registers come just ahead of the core registers in shift.
+set rx_insertion ""
+if {[file exists $record]} {
+  set channel [open $record]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "rx_clk"} {
+      set rx_insertion [lindex $line 1]
+    }
+  }
+  close $channel
+}
+if {$rx_insertion eq ""} {
+  error "no rx_clk insertion in $record"
+}
+set scan_port [$block_db findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+$scan_net setDoNotTouch 0
+set port_box [[lindex [$scan_port getBPins] 0] getBBox]
+set port_location [list [$port_box xCenter] [$port_box yCenter]]
+set shift_target [expr {$target - $rx_insertion - $shift_receive_lead}]
+set band_y [expr {$pin_y + round($spine_offset * $dbu)}]
+set scan_root [place_buffer $trunk_buffer scan_clock_root $scan_net {*}$port_location]
+set band_net [[$scan_root findITerm Y] getNet]
+set band_point [list [lindex $port_location 0] $band_y]
+set receive_inputs {}
+set muxes [lsort -integer -index 1 [lmap link {0 1 2 3} {
+  set mux [port_mux rx_clk$link]
+  list $link [lindex [$mux getLocation] 0] $mux
+}]]
+foreach entry $muxes {
+  lassign $entry link mux_x mux
+  $mux setDoNotTouch 0
+  set input [$mux findITerm B1]
+  set pin ""
+  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {$pin eq ""} {
+    error "[$mux getName] drives no partition pin"
+  }
+  set corner [list $mux_x $band_y]
+  set turn [place_trunk scan_clock_band_$link $band_net $band_point $corner]
+  set band_net [[$turn findITerm Y] getNet]
+  set band_point $corner
+  set trunk [place_trunk scan_clock_trunk_$link $band_net $corner [$mux getLocation]]
+  $input disconnect
+  $input connect [[$trunk findITerm Y] getNet]
+  lappend receive_inputs [list $link $mux $input $pin]
+}
+foreach inst $::trunk_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# Time the tester clock by a probe clock, since the functional mode selects the receive clocks
+# The arrival at each receive pin in shift is the probe's arrival at the mux input plus the mux and pin wire, taken from the functional clock, and the core registers move by the probe's lead or lag at the root mux.
+proc clock_arrival_at {name clock} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    error "no arrival of $clock at $name"
+  }
+  set corner [lindex [dict keys [dict get $times $clock]] 0]
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set core_name [$core_mux getName]
+set core_input [$core_mux findITerm B1]
+$core_mux setDoNotTouch 0
+set shift_delays 0
+set core_delays 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  refresh_timing
+  set core_shift [expr {[clock_arrival_at $core_name/B1 scan_probe] - [clock_arrival_at $core_name/A1 core_clk]}]
+  set shift_target [expr {$target + $core_shift - $rx_insertion - $shift_receive_lead}]
+  set shift_pins [dict create]
+  foreach entry $receive_inputs {
+    lassign $entry link mux input pin
+    set mux_name [$mux getName]
+    set shift_pin [expr {[clock_arrival_at $mux_name/B1 scan_probe] + [clock_arrival_at $pin rx_clk$link] - [clock_arrival_at $mux_name/A1 rx_clk$link]}]
+    dict set shift_pins $link $shift_pin
+    puts [format "shift pass %d: %s at %.1f ps in shift, target %.1f ps" $pass $pin $shift_pin $shift_target]
+  }
+
+  # Delay the core tree in shift while a receive pin comes too late for the trunk to reach
+  if {[tcl::mathfunc::max {*}[dict values $shift_pins]] > $shift_target + $delay_step / 2} {
+    buffer_ahead $core_input $delay_cell scan_clock_core_delay_$core_delays
+    incr core_delays
+    continue
+  }
+
+  # Delay the receive pins that come early
+  set changed 0
+  foreach entry $receive_inputs {
+    lassign $entry link mux input pin
+    set count [expr {int(floor(($shift_target - [dict get $shift_pins $link]) / $delay_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      buffer_ahead $input $delay_cell scan_clock_delay_$shift_delays
+      incr shift_delays
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+delete_clock [get_clocks scan_probe]
+$core_mux setDoNotTouch 1
+foreach entry $receive_inputs {
+  [lindex $entry 1] setDoNotTouch 1
+}
+puts "delayed the tester clock with $core_delays buffers to the core mux and $shift_delays to the receive muxes"
+
+# Leave the MAC inputs out of the hold repair that follows the tree
+# Their budget counts from the mean arrival at the registers that capture them, which lie inside the partitions where that mean sees none, so here they count from the ideal receive clock and would take thousands of delay buffers. Flat timing times them against the partition's registers.
+set_false_path -hold -from [get_ports {rx?_tvalid rx?_tdata[*] rx?_tkeep[*] rx?_tlast rx?_tuser}]

@@ -138,3 +138,32 @@ set scan_clock_net [$block_db findNet scan_clk]
 if {$scan_clock_net ne "NULL"} {
   $scan_clock_net setDoNotTouch 1
 }
+
+# Give the select of each kept clock mux its own buffer
+# Placement holds every net into a kept mux, and scan_mode, held whole with its other loads, reached the muxes at 2.6 ns of slew.
+set split 0
+foreach inst [$block_db getInsts] {
+  if {![string match *clock_mux [$inst getName]]} {
+    continue
+  }
+  set select_net [[$inst findITerm B2] getNet]
+  set inverter [$block_db findInst [string map {clock_mux clock_select_inv} [$inst getName]]]
+  set kept [list $inst $inverter]
+  set others [lmap iterm [$select_net getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ni $kept ? $iterm : [continue]}
+  }]
+  if {![llength $others]} {
+    continue
+  }
+  set name [string map {clock_mux clock_select_buffer} [$inst getName]]
+  set buffer [odb::dbInst_create $block_db [$db findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffered [odb::dbNet_create $block_db ${name}_net]
+  [$buffer findITerm A] connect $select_net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm [list [$inst findITerm B2] [$inverter findITerm A]] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  incr split
+}
+puts "buffered the select of $split kept clock muxes"

@@ -77,11 +77,13 @@ foreach entry $partitions {
 }
 puts "placed $mac_count MAC pins under the partitions"
 
-# Put the X-engine data in bit order above the bank row, and its control west of it
+# Put the X-engine data in bit order above the bank row, with xe_tready in its middle, and the other control west of it
+# xe_tready enables the clock gate of every output register, and from the west end its enable crossed the whole row and missed setup by 190 ps.
 set data_pins [ports_matching {^xe_tdata}]
+set middle [expr {[llength $data_pins] / 2}]
+set data_pins [linsert $data_pins $middle xe_tready]
 place_along $data_pins north $bank_row_x0 $core_x1
-set control_pins [concat [ports_matching {^xe_tready$}] [ports_matching {^xe_tvalid$}] \
-  [ports_matching {^xe_tlast$}] [ports_matching {^xe_tuser}]]
+set control_pins [concat [ports_matching {^xe_tvalid$}] [ports_matching {^xe_tlast$}] [ports_matching {^xe_tuser}]]
 set data_step [expr {$bank_row_width / [llength $data_pins]}]
 set control_start [expr {$bank_row_x0 - 2.0 - [llength $control_pins] * $data_step}]
 place_along $control_pins north $control_start [expr {$bank_row_x0 - 2.0}]

@@ -90,13 +90,13 @@ set scan_start_clock core_clk
 set scan_order_script flow/ctb_top/scan_order.tcl
 
 # Core tree
-# LVT clock buffers, since the partitions' own insertion leaves the top little of the core_clk limit
+# LVT clock buffers and gates, because the datapath branch sets the core_clk insertion against its limit
 set partition_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 100.0
 set spine_offset 3.0
-set root_gate_cell ICGx5_ASAP7_75t_R
-set clock_gate_cell ICGx5_ASAP7_75t_R
+set root_gate_cell ICGx5_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_gate_fanout 20
 set clock_gate_span 30
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -109,6 +109,8 @@ set balance_step 40.0
 set clock_balance_window 25.0
 set bank_clock_buffer BUFx4_ASAP7_75t_R
 set ungated_leaf_cell BUFx4_ASAP7_75t_R
+set shift_receive_lead 20.0
+set output_gate_lag 30.0
 
 # Routing
 set route_adjustments {M2 0.25 M3 0.15 M4 0.2 M5 0.15 M6 0.2 M7 0.15}
