@@ -53,7 +53,7 @@ place:
 signoff:
 	$(FLOW) BLOCK=ctb_port finish views
 	$(SIGNOFF) run signoff/ctb_port.toml
-	$(FLOW) BLOCK=ctb_top finish
+	$(FLOW) BLOCK=ctb_top eco
 	$(SIGNOFF) run signoff/ctb_top.toml
 	$(MAKE) --no-print-directory check-scan BLOCK=ctb_port SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory check-scan BLOCK=ctb_top SCAN_STAGE=6_final

@@ -45,7 +45,7 @@ done
 
 # Model the kit cells from their typical Liberty
 # Yosys leaves out the integrated clock gates, whose Liberty has no output function, so they are modelled
-# here as a latch open while CLK is low. Tap cells have no pins and get an empty module.
+# here as a latch open while CLK is low. Tap, fill and decap cells have no signal pins and get an empty module.
 grep -ho '^ *[A-Za-z0-9_]*_ASAP7_75t_[RLS]*' "$out/ctb_port.v" "$out/ctb_top.v" | tr -d ' ' | sort -u > "$out/cells_used.txt"
 models=()
 for flavor in R L SL; do
@@ -73,7 +73,7 @@ module $cell (input CLK, input ENA, input SE, output GCLK);
 endmodule
 EOF
 done
-for cell in $(grep '^TAPCELL' "$out/cells_used.txt"); do
+for cell in $(grep -E '^(TAPCELL|FILLER|DECAP)' "$out/cells_used.txt"); do
   echo "module $cell; endmodule" >> "$out/cells_own.v"
 done
 models+=("$out/cells_own.v")

@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S6 come from a second review of the
 corrected plan. Rows M1 to M6 are counterexamples of the protocol models
-(Mridangam-CTB Specification, section Protocol models), and rows F1 to F8 are
+(Mridangam-CTB Specification, section Protocol models), and rows F1 to F10 are
 faults found by the bench, the four-state reset check and the flow. Each fix
 that has been made is part of the Mridangam-CTB Specification and the
 Mridangam-CTB Interface, and rows marked open have none yet.
@@ -119,8 +119,9 @@ Bench runs are named by their ``+test`` argument.
        and boundary capture registers, chains stitched in clock-leaf order,
        and hold area budgeted by source.
      - ``make check-hold-area`` for each level (hold is repaired at SS and FF
-       together, so the figure is not split by corner; the partition reads
-       5.36% routed), ``make check-flat-timing`` and ``make check-scan``
+       together, so the figure is not split by corner; routed, the partition
+       reads 2.74% and the top 5.11%, of which scan shift 3.78%),
+       ``make check-flat-timing`` and ``make check-scan``
    * - R11
      - medium
      - The top cell estimate is 21,000 to 24,000 against 18,000, mainly from
@@ -305,12 +306,14 @@ Bench runs are named by their ``+test`` argument.
        drive their flops unbuffered. Clock-pin slew reaches 269 ps at TT
        against 60 ps, and the trunks above the gates toggle at idle, so idle
        power is 47.6% of full load against 15%.
-     - Each gate now drives one level of leaf buffers (at most 16 flops
-       within 40 um a leaf), and sign-off reads 44.1 ps of clock-pin slew at
-       TT. Idle power is still open: a root gate for each of the partition's
-       trees, and a lane select that stays still without beats, took the
-       chip's ratio from 38.8% to 22.7% in a trial build that is not part of
-       the design.
+     - Each gate is split into copies of at most 16 flops within 30 um that
+       drive their flops directly under an LVT tree, and sign-off reads
+       40.9 ps of clock-pin slew at TT with core_clk insertion down from
+       375.3 to 235.5 ps. The always-on tree now reaches 1,356 copies, which
+       doubled the partition's clock power. Idle power is still open: a root
+       gate for each of the partition's trees, and a lane select that stays
+       still without beats, took the chip's ratio from 38.8% to 22.7% in a
+       trial build that is not part of the design.
      - Partition closure, Idle power trial and Own checks in runs/,
        ``make check-power-ratio``
    * - F7
@@ -330,6 +333,28 @@ Bench runs are named by their ``+test`` argument.
        column land on them, and two more strap pairs cross each SRAM.
        Sign-off reads 0.87% on VDD and 0.82% on VSS.
      - Partition closure in runs/, ``signoff run signoff/ctb_port.toml``
+   * - F9
+     - medium
+     - At the top, sign-off's mean clock arrival leaves out the registers
+       inside hardened blocks, so the MAC inputs' budget counts from the ideal
+       receive clock and every MAC input misses hold by about the partition's
+       receive insertion.
+     - Kept as a tool item. The top's hold repair leaves the MAC inputs out,
+       and flat timing reports them on lines of their own (+23.9 ps at FF in
+       ``func`` on the rebuilt top).
+     - Top rebuild on the faster partition in runs/,
+       ``make check-flat-timing``
+   * - F10
+     - high
+     - The top's tree is balanced on placement estimates, and the routed
+       trunks reach the partition pins about 100 ps later, so core_clk skew
+       across the hierarchy is 229.5 ps and, in shift, receive-to-core paths
+       inside the partitions miss hold by up to 135 ps.
+     - Open. The tester clock now reaches the receive muxes by a buffered
+       trunk (its shift hold on the MAC inputs went from -454 to -14 ps);
+       balancing on global-route parasitics is the next step.
+     - Top rebuild on the faster partition in runs/,
+       ``make check-clocks BLOCK=ctb_top``, ``make check-flat-timing``
 
 Lesser points went into the specification as follows.
 

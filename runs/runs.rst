@@ -198,3 +198,21 @@ fix.
      - 0 beyond stock rules (250 of 1,250 windows)
      - -
      - Top DRC
+   * - ctb_port direct gate copies under an LVT tree
+     - sign-off
+     - +18.5
+     - 0
+     - +3.6
+     - 0
+     - drc passed
+     - 4,125 cells
+     - Partition closure
+   * - ctb_top rebuilt on those views, with the routed hold repair
+     - sign-off
+     - -91.1 tree stage, -81.6 sign-off
+     - -4,911 sign-off
+     - MAC inputs only in func (tool item), -14.1 shift FF
+     - 0
+     - 0 router violations, drc passed
+     - 7,541 standard cells
+     - Top rebuild on the faster partition

@@ -13,17 +13,18 @@ edge of the top level `ctb_top`.
 
 The picture shows the routed `ctb_top`: the four partitions in a row along
 the south edge, the bank row of sixteen SRAMs above them, and the frame
-tracker and register port in the west area. It was drawn by
-`flow/ctb_top/layout_image.py` from the routed database of the run in the
-record Top routing and first sign-off.
+tracker and register port in the west area. It is the finish stage's
+picture (`reports/6_final.png`) of the routed top after its hold repair, from
+the run in the record Top rebuild on the faster partition.
 
 **Status: not signed off.** `make signoff` builds both levels from a clean
-checkout to GDS. The partition `ctb_port` gives SIGNOFF PASS (28 checks, drc
-included) in its routed run. The top `ctb_top` is routed with no router
-violation and streamed to GDS with the partitions merged, and its first
-sign-off run fails: two output-FIFO bits were left without a clock by the
-tree script (fixed in the script, not yet rebuilt), and setup, hold, clock
-insertion and skew and slew are still missed. Every miss is
+checkout to GDS. The partition `ctb_port` gives SIGNOFF PASS (27 checks, drc
+included) with its direct-copy clock tree. The top `ctb_top`, rebuilt on that
+partition and repaired for hold on its routed database, passes every check
+but `slack`, `clocks` and `electrical`, whose misses are open items: setup at
+SS into the lane gate enables, the MAC inputs' hold (a `tool:` item, see
+Known weaknesses), one shift hold group, clock-pin slew on four pins, port
+register skew and the scan enable of the top's gate copies. Every miss is
 listed in `signoff/pending` with its figure, and the table below gives each
 target's state. The figures come from the runs named in the last column.
 
@@ -40,19 +41,19 @@ is on record: the idle power ratio (runs/, Idle power trial).
 | X-engine line rate on the bench workload | 400 Gb/s | 400.0 Gb/s | bench `+test=workload` |
 | RTL coverage by the bench | 90% lines and branches | ctb_port 100% / 97.9%, ctb_top 100% / 99.0% | `make ci` |
 | mutants caught | 85% of 30, 70% of 20 in control | ctb_port 28 of 30, 18 of 20; ctb_top 27 of 30, 18 of 20 | `make ci` |
-| cells, partition (planned about 19,000) | limit 38,000 | 16,215 synthesized, 21,963 placed | Partition closure |
-| cells, top's own logic (planned about 18,000) | limit 36,000 | 39,660 synthesized (size check passes), 51,577 placed | Top routing and first sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +3.7 ps at SS; ctb_top -347.6 ps at SS (lane phase to lane gate enables): **missed** | Partition closure; Top routing and first sign-off |
-| hold at SS, TT and FF in both modes | >= 0 | ctb_port +2.4 ps; ctb_top -234.7 ps (MAC inputs, func SS), -250.3 ps (FF), -454.2 ps (shift): **missed** | same |
-| flat timing across the hierarchy | >= 0 | func SS setup -453.7 ps, hold -176.7 ps; shift hold -505.9 ps: **missed** | Own checks, Routed figures |
-| clock-pin slew at TT | 60 ps | ctb_port 44.1 ps; ctb_top 76.5 ps on 7 pins: **missed** | signoff clocks |
-| rx_clk insertion and skew | 350 ps from the top's port (250 ps in the partition), 80 ps | partition 262.4 ps at its registers, skew 19.5 ps; 353.9 to 363.0 ps from the top's ports: **missed** | Partition closure; Top routing and first sign-off |
-| core_clk insertion and skew | 595 ps, 80 ps per level, 100 ps across the hierarchy | partition skew 67.6 ps; across the hierarchy 672.9 ps mean, 951.2 ps max, 401.6 ps skew at SS: **missed** | Own checks, Routed figures |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 5.36%; ctb_top 5.23% (its hold repair stopped early) | Partition closure; Top routing and first sign-off |
-| routing, DRC, LVS | clean | ctb_port: no router violation, drc and lvs pass; ctb_top: no router violation, lvs passes, drc passes on 250 of 1,250 windows | same; Top DRC |
-| static IR drop | 1% partition, 2% top | ctb_port 0.87% VDD, 0.82% VSS; ctb_top not computed (its workload fails on the final netlist) | same |
-| idle to full-load standard-cell power at TT | <= 15% | 47.6%: **missed** (a trial with root clock gates reached 22.7%) | Own checks; Idle power trial |
-| SLVT share of cells | <= 25% | 0 of 21,273 partition cells | `make check-vt` |
+| cells, partition (planned about 19,000) | limit 38,000 | 16,215 synthesized | Partition closure |
+| cells, top's own logic (planned about 18,000) | limit 36,000 | 39,660 synthesized (size check passes) | Top rebuild on the faster partition |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +18.5 ps at SS; ctb_top -81.6 ps at SS (partition pkt_flush to lane gate enables): **missed** | Partition closure; Top rebuild |
+| hold at SS, TT and FF in both modes | >= 0 | ctb_port +3.6 ps; ctb_top: only the MAC inputs in func (-122.2 ps at SS, `tool:` item, flat +23.9 ps or more) and -14.1 ps on MAC inputs in shift at FF: **missed** | same |
+| flat timing across the hierarchy | >= 0 | func SS setup -157.3 ps, FF hold -12.2 ps; shift hold -135.0 ps inside the partitions: **missed** | `make check-flat-timing`, Top rebuild |
+| clock-pin slew at TT | 60 ps | ctb_port 40.9 ps; ctb_top 111.9 ps on 4 pins: **missed** | signoff clocks |
+| rx_clk insertion and skew | 350 ps from the top's port (250 ps in the partition), 80 ps | partition 161.4 ps mean, 170.3 ps latest, skew 17.3 ps; 243.5 to 253.5 ps from the top's ports | Partition closure; `make check-clocks BLOCK=ctb_top` |
+| core_clk insertion and skew | 595 ps, 80 ps per level, 100 ps across the hierarchy | partition 217.0 / 235.5 ps, skew 36.7 ps; top skew 229.5 ps; across the hierarchy 635.2 ps mean, 723.0 ps latest, 229.5 ps skew at SS: **missed** | same |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 2.74%; ctb_top 5.11% (scan shift 3.78%, over that source's 3%) | `make check-hold-area` |
+| routing, DRC, LVS | clean | both levels: no router violation, drc and lvs pass | sign-off runs; Top DRC |
+| static IR drop | 1% partition, 2% top | ctb_port 0.87% VDD, 0.82% VSS; ctb_top 1.15% VDD, 1.45% VSS; both added 2.03% and 2.27% against 3% | sign-off runs; `make check-ir-share` |
+| idle to full-load standard-cell power at TT | <= 15% | 59.1% on the routed levels (each partition idles at 4.57 mW, 4.07 mW of it clock): **missed** | `make check-power-ratio`; Idle power trial |
+| SLVT share of cells | <= 25% | 0% at both levels | `make check-vt` |
 
 ## Verification
 
@@ -76,27 +77,43 @@ sign-off command.
 
 ## Known weaknesses
 
-- The routed top was built before the tree script kept every gate copy on
-  its clock. One copy (`u_read_sequencer.gen_entry[0].u_entry_gate`, copy 53)
-  was left with its clock pin undriven, so `fifo_entry[412]` and `[418]` never
-  load. That single fault fails gatesim, equiv, rtl, crossings, structure and
-  constrained at the top, and stops its power and IR checks. The script now
-  reconnects every copy. The tree stage rerun with it on the same placement
-  left none of the 1,235 gates without a clock (against one in the routed
-  top), with the same insertion and skew, but the top has not been routed
-  again with it.
-- At the top the MAC inputs count from the ideal clock edge, because the
-  sign-off's mean arrival sees no receive register outside the partitions, so
-  they miss hold by 235 ps at SS while the partition's own run passes them.
-  Hold repair at the top then stopped (RSZ-0064) before the inner misses.
-  Whether the constraints or the command's view of a hardened block is at
-  fault is not yet decided.
-- The partition's margins are thin: 3.7 ps of setup at SS from `stat_addr`
-  into the statistics select flops, and 2.4 ps of hold at FF on a scan input.
-  Scan-input hold cells take 4.45% of its standard-cell area, over that
-  source's own 3% budget, though the 8% total passes.
+- At the top the MAC inputs count from the ideal receive clock. Their budget
+  counts from the mean clock arrival at the registers, and `signoff`'s mean
+  arrival leaves out the registers inside hardened blocks, where every
+  register that captures a MAC input lies. Sign-off at the top therefore
+  reads -122.2 ps of hold at SS on all 1,164 MAC inputs, while flat timing
+  (`make check-flat-timing`, its "MAC inputs" lines), which reads the
+  partitions' netlists, gives them +62.6 ps at SS and +23.9 ps at FF. The
+  item is listed with a `tool:` reason and flat timing stands in. The top's
+  `port_buffers` item is listed the same way, since the partition buffers
+  every input behind its pin.
+- The top's tree was balanced on placement estimates, and once routed its
+  trunks to the partition pins came about 100 ps later (432.8 to 454.3 ps
+  against 332 ps at SS). The partitions' registers therefore run late of the
+  top's, which gives 229.5 ps of core_clk skew across the hierarchy, and in
+  shift the receive registers of each partition lead its core registers
+  enough to break hold by up to 135 ps on receive-to-core paths inside the
+  partitions (flat timing only). The tree needs balancing on global-route
+  parasitics.
+- The top's gate copies keep the scan-enable net that placement buffered for
+  their whole gate, so the far copies see 0.654 ns of slew at SS. The
+  partition's tree script already moves each copy to a flop's local
+  scan-enable net; the top's does not yet.
+- The partition's direct gate copies doubled its clock power (2.02 to
+  4.19 mW in its sign-off power run), which works against the idle power
+  ratio.
+- The output stage's clock-gate enable comes from `xe_tready` without a
+  register and is the worst setup path at TT in flat timing (+33.9 ps). The
+  pin now sits in the middle of the X-engine data pins.
+- The hold-area check reads the hold repairs from the stage logs, and the
+  top's tree-stage log states one buffer where the database holds 3,777 hold
+  cells, and the routed hold ECO (681 buffers) is not among the logs it
+  reads. Its cell and area totals come from the database and are right.
+- The partition keeps two settings that its tree script no longer reads
+  (`leaf_fanout`, `leaf_span` in `flow/ctb_port/setup.tcl`), because that
+  file is an input of synthesis and the partition would be rebuilt.
 - The top's drc was run on a fifth of its windows, as the check does for a
-  large die, and on the routed top before the tree fix was rebuilt.
+  large die.
 - Within 8 core cycles of a port's flush the model cannot tell whether a
   packet was judged first, so the bench accepts either order there, and it
   fails a stimulus in which more than four such packets change the outcome of
@@ -135,7 +152,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 `make place` builds both levels through placement. `make signoff` builds
 both levels to GDS, writes the partition's timing views one corner per
-session, runs `signoff run` on the partition and then on the top, and runs
+session, repairs hold on the routed top from its own extraction
+(`make -f flow/flow.mk BLOCK=ctb_top eco`, which replaces the top's final
+files), runs `signoff run` on the partition and then on the top, and runs
 the project's own checks (scan shift on the routed levels, the four-state
 reset check, floorplan targets, clocks, flat timing, hold area, SLVT share,
 idle power ratio and IR sharing). It takes hours, most of them in the top's
