@@ -188,8 +188,66 @@ at 572.8 ps mean against 595.2 estimated. The partitions' registers are
 therefore late of the top's, which is most of the skew across the hierarchy,
 and in shift the receive registers of each partition lead its core registers
 by more than the partition's own repair allowed for (flat shift hold -107.4
-to -135.0 ps on receive-to-core paths). Balancing on global-route parasitics,
-or a second pass after global route, is the next step.
+to -135.0 ps on receive-to-core paths). The path to ``u_port0/core_clk`` at
+SS, output arrival of each stage, from the tree stage (placement parasitics,
+clock wires estimated on M5) and from the routed, extracted database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tree stage (ps)
+     - routed (ps)
+   * - root mux
+     - 43.7
+     - 39.6
+   * - partition root buffer
+     - 72.5
+     - 66.4
+   * - trunk 1 (x = 109 um)
+     - 121.0
+     - 111.5
+   * - trunk 2 (x = 206 um)
+     - 169.5
+     - 173.7
+   * - trunk 3 (x = 303 um, two branches)
+     - 221.8
+     - 269.2
+   * - branch buffer (x = 225 um)
+     - 267.0
+     - 370.6
+   * - delay buffer at the pin
+     - 332.0
+     - 451.6
+
+The stages up to trunk 2 agree within 10 ps, and each of the last three
+stages, which drive about 80 to 100 um of wire to their loads, took 16 to 56
+ps more once routed. The router detoured them: the net of trunk 3, whose two
+branches lie 78 um to either side, holds about 338 um of wire in the routed
+database (176 um on M5, 111 um on M6, 44 um on M4).
+
+Two global routes of the tree-stage database (``4_cts.odb``, same layer
+adjustments as the routing stage, scripts outside the flow) measured the
+partition pins at SS with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk nets
+     - ``u_port0`` to ``u_port3`` ``core_clk`` (ps)
+   * - placement estimate, as balanced
+     - 332.7, 332.8, 332.7, 332.5
+   * - default rule, M4 to M7
+     - 456.3, 455.5, 413.0, 412.4
+   * - double width and spacing on the 16 trunk nets, M4 to M7
+     - 294.3, 294.7, 294.0, 294.3
+
+Global route predicts the routed pins within 25 ps, so the tree can be
+balanced after it. The wider rule took the pins 120 to 160 ps earlier than
+the default rule, although the global router dropped the rule on three of
+the nets for congestion (GRT-0273). Neither is in the flow yet: the trunks'
+rule and a balancing pass after global route are the next changes to the
+top's tree.
 
 The rtl check passes once the registers that synthesis recodes or merges are
 listed under ``[[retimed]]``: 113 of 29,957 compare points then rest on its
