@@ -185,7 +185,7 @@ dict for {source entry} $by_source {
 # One repair with several corners loaded inserts each cell for the worst of them, and the database records no corner
 # for a cell, so the figures are given for the corners repaired together and not split.
 set repairs 0
-foreach stage {4_cts 4_cts_shift 5_route 6_final} {
+foreach stage {4_cts 4_cts_shift 5_route 6_final 7_eco} {
   set log build/$block/logs/$stage.log
   set mode [expr {[string match *_shift $stage] ? "shift" : "func"}]
   if {![file exists $log]} {

@@ -1,6 +1,7 @@
 # Deliberate fault for the hold-fixing area check
 
-# Put two hold cells ahead of every data input of the packet FIFO SRAMs, named as hold repair names them
+# Put twelve hold cells ahead of every data input of the packet FIFO SRAMs, named as hold repair names them
+# Twelve take the partition's hold area over its 8% total; with the direct-copy tree two left it at 3.6%, which passed.
 read_db build/ctb_port/4_cts.odb
 set block_db [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
@@ -17,7 +18,7 @@ foreach inst [$block_db getInsts] {
     }
     set net [$pin getNet]
     $pin disconnect
-    for {set index 0} {$index < 2} {incr index} {
+    for {set index 0} {$index < 12} {incr index} {
       set cell [odb::dbInst_create $block_db $delay_cell hold[expr {900000 + $added}]]
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED

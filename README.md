@@ -105,10 +105,10 @@ sign-off command.
 - The output stage's clock-gate enable comes from `xe_tready` without a
   register and is the worst setup path at TT in flat timing (+33.9 ps). The
   pin now sits in the middle of the X-engine data pins.
-- The hold-area check reads the hold repairs from the stage logs, and the
-  top's tree-stage log states one buffer where the database holds 3,777 hold
-  cells, and the routed hold ECO (681 buffers) is not among the logs it
-  reads. Its cell and area totals come from the database and are right.
+- The hold-area check lists each hold repair from the stage logs, and the
+  top's tree-stage log states one inserted buffer (the repair's own count)
+  where the database holds 3,777 hold cells with the routed repair's 681.
+  The check's cell and area totals come from the database.
 - The partition keeps two settings that its tree script no longer reads
   (`leaf_fanout`, `leaf_span` in `flow/ctb_port/setup.tcl`), because that
   file is an input of synthesis and the partition would be rebuilt.
