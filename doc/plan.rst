@@ -670,8 +670,10 @@ its root, the receive registers behind the MAC input register are gated by
 ``tvalid``, and the statistics array is gated by word. The ratio comes from
 the ``idle`` and ``workload`` bench runs on the placed netlist.
 
-RVT is named first, and flops and clock buffers are RVT. LVT serves where
-timing needs it. SLVT is used only on the named paths (the frame-complete
+RVT is named first, and flops are RVT. Clock buffers and clock gates are
+LVT at both levels, because the core_clk insertion limit binds: an RVT stage
+cost 40 to 72 ps where an LVT one costs about 30 ps (runs/, Partition closure
+and Top clock tree). LVT also serves where timing needs it. SLVT is used only on the named paths (the frame-complete
 test, the ``xe_tready`` fan-out, the column write broadcast and the 512-bit
 read return), within 25% of cells.
 
