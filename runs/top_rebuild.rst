@@ -249,6 +249,12 @@ the nets for congestion (GRT-0273). Neither is in the flow yet: the trunks'
 rule and a balancing pass after global route are the next changes to the
 top's tree.
 
+A second full run with the rewritten open list (``signoff run
+signoff/ctb_top.toml -j 10``) ended in ``SIGNOFF OPEN ctb_top (not signed
+off): 27 passed; open: slack, clocks, electrical``, with drc passing on 250
+of the die's 1,250 windows and the record within 2% of the row written by the
+first run.
+
 The rtl check passes once the registers that synthesis recodes or merges are
 listed under ``[[retimed]]``: 113 of 29,957 compare points then rest on its
 20,000 random cycles, and ten configuration registers behind them never

@@ -20,8 +20,9 @@ the run in the record Top rebuild on the faster partition.
 **Status: not signed off.** `make signoff` builds both levels from a clean
 checkout to GDS. The partition `ctb_port` gives SIGNOFF PASS (27 checks, drc
 included) with its direct-copy clock tree. The top `ctb_top`, rebuilt on that
-partition and repaired for hold on its routed database, passes every check
-but `slack`, `clocks` and `electrical`, whose misses are open items: setup at
+partition and repaired for hold on its routed database, gives SIGNOFF OPEN:
+27 checks pass, drc included, and `slack`, `clocks` and `electrical` hold
+only misses that are listed as open items: setup at
 SS into the lane gate enables, the MAC inputs' hold (a `tool:` item, see
 Known weaknesses), one shift hold group, clock-pin slew on four pins, port
 register skew and the scan enable of the top's gate copies. Every miss is
