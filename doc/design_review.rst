@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S6 come from a second review of the
 corrected plan. Rows M1 to M6 are counterexamples of the protocol models
-(Mridangam-CTB Specification, section Protocol models), and rows F1 to F14 are
+(Mridangam-CTB Specification, section Protocol models), and rows F1 to F15 are
 faults found by the bench, the four-state reset check and the flow. Rows A1
 to A5 and B1 and B2 come from the review of the root clock gates and of the
 core clock ports on the north edge, and rows O1 and O2 from the review of the
@@ -412,6 +412,23 @@ Bench runs are named by their ``+test`` argument.
      - every bench run (each printed the same outputs as before the change),
        ``make check-inside``, ``make check-reset-x``; top setup at SS on the
        next build
+   * - F15
+     - medium
+     - The register port at the west edge drove ``stat_addr`` into every
+       partition, up to 400 um away. ``port_stats`` compares that input with
+       its own register ahead of the first flop, and flat timing at func SS
+       missed setup by 249.6 ps into ``u_port3``. The partition's views time
+       the input with a fixed setup and read it 274.3 ps optimistic
+       (``stat_addr[5]``), so the top's own timing did not see the miss.
+     - The top copies ``stat_addr`` beside each partition through a gate
+       that the register port's ``stat_load`` flag opens for the edge after
+       ``stat_addr`` loads. A statistics read takes six cycles, and
+       ``reg_ack`` rises within 10 core cycles of ``reg_req``.
+     - the counter read-back at the end of every bench run, the top's RTL
+       assertion that each copy equals ``stat_addr`` outside the cycle after
+       an access starts;
+       ``make check-flat-timing`` and ``make check-view-timing`` on the next
+       build
    * - O1
      - low
      - The top's tree script delayed the output gate copies, found by the

@@ -424,10 +424,10 @@ The register port is asynchronous and four-phase.
 ``reg_req`` is synchronized by two flops. The address, write flag and data are
 sampled no earlier than two ``core_clk`` edges after ``reg_req`` rises, so a
 skew of up to one core period between them and ``reg_req`` at the pins is
-absorbed. ``reg_ack`` rises within 12 core cycles of ``reg_req`` rising and
-falls within 4 core cycles of ``reg_req`` falling. A read returns the value at
-one cycle during the access, and each register and counter is read as one
-32-bit word.
+absorbed. ``reg_ack`` rises on the ninth or tenth ``core_clk`` edge after
+``reg_req`` rises, so within 10 core cycles, and falls within 4 core cycles
+of ``reg_req`` falling. A read returns the value at one cycle during the
+access, and each register and counter is read as one 32-bit word.
 
 A write changes its register on the ``core_clk`` edge that raises
 ``reg_ack``, and the frame tracker uses ``source_count`` and
@@ -808,8 +808,11 @@ Statistics port
 
 ``stat_addr`` is ``reg_addr[7:0]`` of the port's window: per-source counters
 at 2 x s (accepted) and 2 x s + 1 (dropped), and the seven drop counters at
-0x80 to 0x86. Other addresses read 0. The top drives ``stat_addr`` and samples
-``stat_rdata`` five cycles later.
+0x80 to 0x86. Other addresses read 0. The top drives ``stat_addr`` from a
+register beside each partition, which loads one edge after the register port
+samples the address. The register port samples ``stat_rdata`` five cycles
+after ``stat_addr`` changes at the partition, six cycles after the access
+starts.
 
 Flush
 -----

@@ -281,9 +281,11 @@ FIFO and the two-entry output stage (see Output FIFO depth).
 write flag and data behind it, performs the access and raises ``reg_ack`` from
 a core flop. That flop is ANDed with the output of the core reset
 synchronizer, so ``reg_ack`` falls as soon as ``core_rst_n`` falls and a
-master never sees an acknowledge inside a core reset. A
-statistics read drives ``stat_addr`` to the addressed partition
-and samples ``stat_rdata`` five cycles later.
+master never sees an acknowledge inside a core reset. A statistics read
+loads ``stat_addr``, which reaches every partition through a copy beside it,
+and samples ``stat_rdata`` six cycles after the access starts
+(``STAT_LATENCY`` in ``ctb_pkg``). Every access waits out the same six
+cycles.
 
 The partitions' configuration (``control.enable``, ``source_count`` and
 ``channel_group``) is registered once more in the top, in one copy beside
@@ -296,6 +298,16 @@ has its own clock gate, opened by a flag that the register port raises one
 cycle ahead of each write and throughout a core reset, so the copies load on
 the edge after the registers change. The tracker sits beside the register
 port and takes ``source_count`` and ``timeout_cycles`` directly.
+
+``stat_addr`` is copied beside each partition in the same way. ``port_stats``
+compares its ``stat_addr`` input with its own register ahead of the first
+flop, and the partition grants that input half the period. Driven directly
+from the register port, the path missed setup by 249.6 ps at SS
+(``make check-flat-timing`` on the Closure build, runs/). Each copy has its
+own clock gate (``u_stat_gate``), opened by ``stat_load``, a flag that the
+register port sets on the edge that loads ``stat_addr``. The copies load on
+the next edge and pass no edge between accesses. A statistics read takes one
+cycle for the copy and five in the partition, six in all.
 
 ``clock_reset`` holds the five clock muxes, the three root gates of the top's
 core tree and the reset synchronizers, all as wrapped cells
@@ -708,7 +720,8 @@ With no packets and no frame in the buffer every root gate is closed, and the
 lane selects stay low because they follow the ports' open packets, not the
 free-running port turn. What remains on the ungated branch of the top is the
 port turn and ``beat_turn``, the descriptor registers and the admission path,
-the register port with the configuration load flags, and the enable flops.
+the register port with the configuration and statistics load flags, and the
+enable flops.
 RTL assertions check, for each top root gate, that it is open in every cycle
 in which a register behind it changes, and that the enables are high in a
 core reset.

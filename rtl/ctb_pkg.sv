@@ -67,8 +67,10 @@ package ctb_pkg;
   localparam int REG_ADDRESS_BITS = 12;
   localparam int REG_DATA_BITS = 32;
   localparam int STAT_ADDRESS_BITS = 8;
-  localparam int STAT_LATENCY = 5;
   localparam logic [REG_DATA_BITS-1:0] BLOCK_ID = 32'h4354_4231;
+
+  // statistics read: address copy beside the partition, then five port cycles
+  localparam int STAT_LATENCY = 6;
 
   // register addresses
   localparam logic [REG_ADDRESS_BITS-1:0] ADDR_ID = 12'h000;

@@ -133,6 +133,8 @@ module ctb_top
   logic [PORTS-1:0][1:0]                beat_slot;
   logic [PORTS-1:0][2:0]                beat_index;
   logic [STAT_ADDRESS_BITS-1:0]         stat_addr;
+  logic                                 stat_load;
+  logic [PORTS-1:0][STAT_ADDRESS_BITS-1:0] port_stat_addr;
   logic [PORTS-1:0][REG_DATA_BITS-1:0]  stat_rdata;
 
   // the flow stitches the partition chain outputs into the top chains
@@ -174,6 +176,30 @@ module ctb_top
     assign port_channel_group[p] = channel_group;
   end
 
+  // Copy the statistics address beside each partition as well, because the
+  // partition compares it with its own register ahead of the first flop. Each
+  // copy loads on the edge after the register port's, through a gate that the
+  // register port's load flag opens, and is kept so synthesis does not merge
+  // the four.
+  for (genvar p = 0; p < PORTS; p++) begin : gen_stat
+    logic                         stat_clk;
+    logic [STAT_ADDRESS_BITS-1:0] address;
+
+    ctb_clock_gate u_stat_gate (
+      .clk         (core_root_clk),
+      .enable      (stat_load),
+      .test_enable (scan_enable),
+      .gated_clk   (stat_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge stat_clk) begin
+      address <= stat_addr;
+    end
+
+    assign port_stat_addr[p] = address;
+  end
+
   ctb_port u_port0 (
     .rx_clk            (port_rx_clk[0]),
     .rx_rst_n          (rx0_rst_n),
@@ -201,7 +227,7 @@ module ctb_top
     .beat_source       (beat_source[0]),
     .beat_slot         (beat_slot[0]),
     .beat_index        (beat_index[0]),
-    .stat_addr         (stat_addr),
+    .stat_addr         (port_stat_addr[0]),
     .stat_rdata        (stat_rdata[0]),
     .scan_mode         (scan_mode),
     .scan_enable       (scan_enable),
@@ -236,7 +262,7 @@ module ctb_top
     .beat_source       (beat_source[1]),
     .beat_slot         (beat_slot[1]),
     .beat_index        (beat_index[1]),
-    .stat_addr         (stat_addr),
+    .stat_addr         (port_stat_addr[1]),
     .stat_rdata        (stat_rdata[1]),
     .scan_mode         (scan_mode),
     .scan_enable       (scan_enable),
@@ -271,7 +297,7 @@ module ctb_top
     .beat_source       (beat_source[2]),
     .beat_slot         (beat_slot[2]),
     .beat_index        (beat_index[2]),
-    .stat_addr         (stat_addr),
+    .stat_addr         (port_stat_addr[2]),
     .stat_rdata        (stat_rdata[2]),
     .scan_mode         (scan_mode),
     .scan_enable       (scan_enable),
@@ -306,7 +332,7 @@ module ctb_top
     .beat_source       (beat_source[3]),
     .beat_slot         (beat_slot[3]),
     .beat_index        (beat_index[3]),
-    .stat_addr         (stat_addr),
+    .stat_addr         (port_stat_addr[3]),
     .stat_rdata        (stat_rdata[3]),
     .scan_mode         (scan_mode),
     .scan_enable       (scan_enable),
@@ -521,6 +547,7 @@ module ctb_top
     .cfg_timeout_cycles (cfg_timeout_cycles),
     .cfg_load           (cfg_load),
     .stat_addr          (stat_addr),
+    .stat_load          (stat_load),
     .stat_rdata         (stat_rdata),
     .locked             (locked),
     .slot_state         (slot_state),
@@ -531,7 +558,7 @@ module ctb_top
     .frame_drained      (frame_drained)
   );
 
-  // Read clock, bank clock and configuration checks
+  // Read clock, bank clock, configuration and statistics address checks
 
   // Arm the checks once the reset has acted. The flag feeds nothing but the
   // assertions, so synthesis drops it.
@@ -559,6 +586,27 @@ module ctb_top
       || ((port_enable[p] == cfg_enable)
           && (port_source_count[p] == cfg_source_count)
           && (port_channel_group[p] == cfg_channel_group)));
+  end
+
+  // Hold the address checks until a first access has loaded the copies,
+  // because stat_addr and its copies have no reset. The flag feeds nothing
+  // but the assertions.
+  logic stat_copied;
+
+  always_ff @(posedge core_root_clk) begin
+    if (!core_reset_n) begin
+      stat_copied <= 1'b0;
+    end else if (stat_load) begin
+      stat_copied <= 1'b1;
+    end
+  end
+
+  // an address copy differs only in the cycle after an access starts
+  for (genvar p = 0; p < PORTS; p++) begin : gen_stat_check
+    assert property (@(posedge core_root_clk) disable iff (!core_reset_n || !checks_armed)
+      stat_load
+      || !stat_copied
+      || (port_stat_addr[p] == stat_addr));
   end
 
 endmodule

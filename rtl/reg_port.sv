@@ -21,6 +21,7 @@ module reg_port
   output logic                               cfg_load,
 
   output logic [STAT_ADDRESS_BITS-1:0]       stat_addr,
+  output logic                               stat_load,
   input  logic [PORTS-1:0][REG_DATA_BITS-1:0] stat_rdata,
 
   input  logic                               locked,
@@ -111,6 +112,12 @@ module reg_port
     access_address <= reg_addr;
     access_data <= reg_wdata;
     stat_addr <= reg_addr[STAT_ADDRESS_BITS-1:0];
+  end
+
+  // Flag each edge that loads stat_addr, so the copies beside the partitions
+  // load on the next one. It follows the access gate's enable, in a reset too.
+  always_ff @(posedge clk) begin
+    stat_load <= start;
   end
 
   // Control registers
