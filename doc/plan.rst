@@ -299,15 +299,15 @@ cycle ahead of each write and throughout a core reset, so the copies load on
 the edge after the registers change. The tracker sits beside the register
 port and takes ``source_count`` and ``timeout_cycles`` directly.
 
-``stat_addr`` is copied beside each partition in the same way. ``port_stats``
+``stat_addr`` is copied beside each partition as well. ``port_stats``
 compares its ``stat_addr`` input with its own register ahead of the first
 flop, and the partition grants that input half the period. Driven directly
 from the register port, the path missed setup by 249.6 ps at SS
 (``make check-flat-timing`` on the Closure build, runs/). Each copy has its
 own clock gate (``u_stat_gate``), opened by ``stat_load``, a flag that the
 register port sets on the edge that loads ``stat_addr``. The copies load on
-the next edge and pass no edge between accesses. A statistics read takes one
-cycle for the copy and five in the partition, six in all.
+the next edge, and their gates pass no edge between accesses. A statistics
+read takes one cycle for the copy and five in the partition, six in all.
 
 ``clock_reset`` holds the five clock muxes, the three root gates of the top's
 core tree and the reset synchronizers, all as wrapped cells
