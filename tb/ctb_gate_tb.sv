@@ -6,7 +6,7 @@ module ctb_gate_tb;
 
   ctb_tb bench ();
 
-  localparam int GATES = 28;
+  localparam int GATES = 32;
 
   wire [GATES-1:0] gate_clock;
   string gate_name [GATES];
@@ -17,7 +17,7 @@ module ctb_gate_tb;
   assign gate_clock[index] = bench.dut.path.gated_clk; \
   initial gate_name[index] = `"path`";
 
-  // gates that open for register writes only, not for traffic
+  // gates that open for register accesses only, not for traffic
 `define CTB_WRITE_GATE(index, path) \
   `CTB_GATE(index, path) \
   initial on_write[index] = 1'b1;
@@ -41,6 +41,10 @@ module ctb_gate_tb;
   `CTB_WRITE_GATE(25, gen_config[1].u_config_gate)
   `CTB_WRITE_GATE(26, gen_config[2].u_config_gate)
   `CTB_WRITE_GATE(27, gen_config[3].u_config_gate)
+  `CTB_WRITE_GATE(28, gen_stat[0].u_stat_gate)
+  `CTB_WRITE_GATE(29, gen_stat[1].u_stat_gate)
+  `CTB_WRITE_GATE(30, gen_stat[2].u_stat_gate)
+  `CTB_WRITE_GATE(31, gen_stat[3].u_stat_gate)
 
 `undef CTB_PORT_GATES
 `undef CTB_WRITE_GATE
@@ -93,13 +97,13 @@ module ctb_gate_tb;
     for (int g = 0; g < GATES; g++) begin
       if (on_write[g] && edges[g] == 0) begin
         shut++;
-        bench.fail($sformatf("clock gate %s passed no edge for the configuration writes", gate_name[g]));
+        bench.fail($sformatf("clock gate %s passed no edge for the register accesses", gate_name[g]));
       end else if (!on_write[g] && edges[g] == start[g]) begin
         shut++;
         bench.fail($sformatf("clock gate %s passed no edge under traffic", gate_name[g]));
       end
     end
-    $display("gates: %0d of %0d root clock gates opened under traffic or for the configuration", GATES - shut, GATES);
+    $display("gates: %0d of %0d root clock gates opened under traffic or for register accesses", GATES - shut, GATES);
     windows++;
   end
 
