@@ -1,6 +1,7 @@
 # Partition clock trees
 
 set block_db [ord::get_db_block]
+source flow/lib/clock_procs.tcl
 
 # Take the SRAM clock pins off the clock nets before the tree is built
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far from the registers that write and read them.
@@ -16,20 +17,6 @@ foreach inst [$block_db getInsts] {
   }
 }
 puts "took [llength $ram_clocks] SRAM clock pins off the trees"
-
-# Split a set of sinks in halves across its longer side until each part holds at most limit sinks within span
-proc bisect {entries limit span} {
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $entries] == 1 || ([llength $entries] <= $limit && $width + $height <= $span)} {
-    return [list [list $entries [expr {$width + $height}]]]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
-}
 
 # Find the centre of a set of sinks
 proc centre {entries} {
@@ -80,20 +67,23 @@ proc scan_enable_net {inst} {
   return ""
 }
 
-# Find the root gates, whose gated net drives other gates
+# Find the root gates, whose gated net drives other gates or whose clock comes straight from a clock port
+# A gate on the port's net that was split into copies at its flops hung 42 copies of the statistics read gate on the
+# ungated tree, which then spread over the die and toggled at idle. As a root gate it sits at the pin with its own tree below.
 set gates [lmap inst [$block_db getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+set port_nets [lmap clock {rx_clk core_clk} {[$block_db findBTerm $clock] getNet}]
 set root_gates {}
 set leaf_gates {}
 foreach gate $gates {
-  set nested 0
+  set root [expr {[[$gate findITerm CLK] getNet] in $port_nets}]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set nested 1
+      set root 1
     }
   }
-  if {$nested} {
+  if {$root} {
     lappend root_gates $gate
   } else {
     lappend leaf_gates $gate
@@ -393,7 +383,11 @@ proc branch_of {net} {
     if {[dict exists $::branch_roots [$driver getName]]} {
       return [$driver getName]
     }
-    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
   return ""
 }
@@ -669,34 +663,6 @@ foreach clock {rx_clk core_clk} {
   }
 }
 puts "delayed the early branches with $delays buffers"
-
-# Find the flop that drives a pin through buffers and inverters
-proc launch_flop {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match SDF* $master] || [string match DFF* $master]} {
-      return $driver
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return ""
-    }
-    set iterm [$driver findITerm A]
-  }
-  return ""
-}
 
 # Measure how far an SRAM clock pin runs ahead of its launch registers at the slow corner, in seconds
 proc ram_lead {ram pin flops} {

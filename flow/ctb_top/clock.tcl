@@ -1,19 +1,8 @@
 # Top clock tree
 
 set block_db [ord::get_db_block]
+source flow/lib/clock_procs.tcl
 set dbu [$block_db getDefUnits]
-
-# Find the kept clock mux behind a clock port
-proc port_mux {port_name} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
-      return $inst
-    }
-  }
-  error "no clock mux behind $port_name"
-}
 
 # Hold the clock muxes beside their pins
 # The tree builder moves a root mux to the middle of its loads, dont_touch or not, and core_clk then crossed 190 um of wire before it.
@@ -36,37 +25,6 @@ set core_mux [port_mux core_clk]
 set core_root_net [[$core_mux findITerm Y] getNet]
 set root_gates [find_root_gates $core_root_net]
 puts "core tree from [$core_mux getName], root gates [lmap gate $root_gates {$gate getName}]"
-
-# Find the instance that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Insert a buffer ahead of a pin
-proc buffer_ahead {iterm master name} {
-  set block_db [ord::get_db_block]
-  set upstream [$iterm getNet]
-  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block_db ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm Y] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMax]
-  } else {
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-  }
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 # Take the bank clock pins off the tree
 # The tree builder would put the banks on a macro tree of their own, clocked far from the registers that launch into them.
@@ -141,21 +99,6 @@ foreach {first second} $partitions {
 }
 set partitions [lmap entry $partitions {lindex $entry 0}]
 
-# Split the clock gates below the root
-# Each copy drives a local group of flops without a buffer, so the tree balances the copies, not gates whose flops spread over 350 um.
-proc bisect {entries limit span} {
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $entries] == 1 || ([llength $entries] <= $limit && $width + $height <= $span)} {
-    return [list $entries]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
-}
-
 set span_dbu [expr {round($clock_gate_span * $dbu)}]
 set gates [lmap inst [$block_db getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] && $inst ni $root_gates ? $inst : [continue]}
@@ -167,7 +110,8 @@ foreach gate $gates {
     expr {[$iterm isInputSignal] ? [list $iterm {*}[[$iterm getInst] getLocation]] : [continue]}
   }]
   set part 0
-  foreach group [bisect $entries $clock_gate_fanout $span_dbu] {
+  foreach part_entries [bisect $entries $clock_gate_fanout $span_dbu] {
+    set group [lindex $part_entries 0]
     set members [lmap entry $group {lindex $entry 0}]
     if {$part == 0} {
       set copy $gate
@@ -216,7 +160,8 @@ foreach branch_net [list $core_root_net {*}[lmap gate $root_gates {[$gate findIT
   if {![llength $entries]} {
     continue
   }
-  foreach group [bisect $entries $clock_gate_fanout $span_dbu] {
+  foreach part_entries [bisect $entries $clock_gate_fanout $span_dbu] {
+    set group [lindex $part_entries 0]
     set x_sum 0
     set y_sum 0
     foreach entry $group {
@@ -581,29 +526,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set means [branch_means]
 }
 puts "delayed the branches and partition pins with $delays buffers"
-
-# Find the launch flop of a pin
-proc launch_flop {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match SDF* $master] || [string match DFF* $master]} {
-      return $driver
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return ""
-    }
-    set iterm [$driver findITerm A]
-  }
-  return ""
-}
 
 # Measure each bank's lead at SS, in ps
 proc bank_leads {taps} {
