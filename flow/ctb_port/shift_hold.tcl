@@ -16,6 +16,15 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# Repair again with the core pin late by the top's shift offset
+# In shift the top delivers the tester clock to the core pin up to shift_core_lag ps after the receive pin, because the top
+# balances the receive pins against its own registers, so the receive-to-core crossings need that much more hold here.
+set shift_core_lag 120
+set_clock_latency -source $shift_core_lag [get_ports core_clk]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_clock_latency -source 0 [get_ports core_clk]
 detailed_placement
 check_placement -verbose
 global_connect
