@@ -66,13 +66,13 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.sha
 	$(call flow_run,place,3_place)
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call flow_stamp,$< $(FLOW_LIB) flow/lib/cts.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
+	$(call flow_stamp,$< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock_procs.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call flow_run,cts,4_cts)
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call flow_stamp,$< $(FLOW_LIB) flow/lib/route.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
+	$(call flow_stamp,$< $(FLOW_LIB) flow/lib/route.tcl flow/lib/clock_procs.tcl flow/lib/clock_balance.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_run,route,5_route)

@@ -550,7 +550,6 @@ proc bank_leads {taps} {
 # Pad the early leaves
 # Each pass counts from fresh arrivals, because a buffer ahead of a gate copy lightens the net above it and speeds that net's other leaves.
 # Late leaves stay as they are: moving their drivers up a stage loaded the stages above and made their other leaves late.
-# The output registers' gate copies aim a little after the target, since xe_tready reaches their enables combinationally and its budget leaves the enables little time.
 set pads 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set early 0
@@ -560,12 +559,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$input eq "" || [branch_of $net] eq ""} {
       continue
     }
-    set leaf_target [expr {[string match *u_out_gate* [[$input getInst] getName]] ? $target + $output_gate_lag : $target}]
-    if {$arrival >= $leaf_target - $clock_balance_window} {
+    if {$arrival >= $target - $clock_balance_window} {
       continue
     }
     incr early
-    set count [expr {max(1, int(($leaf_target - $arrival) / $trim_step))}]
+    set count [expr {max(1, int(($target - $arrival) / $trim_step))}]
     for {set k 0} {$k < $count} {incr k} {
       buffer_ahead $input $trim_cell clock_balance_$pads
       incr pads
