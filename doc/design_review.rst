@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S6 come from a second review of the
 corrected plan. Rows M1 to M6 are counterexamples of the protocol models
-(Mridangam-CTB Specification, section Protocol models), and rows F1 to F15 are
+(Mridangam-CTB Specification, section Protocol models), and rows F1 to F16 are
 faults found by the bench, the four-state reset check and the flow. Rows A1
 to A5 and B1 and B2 come from the review of the root clock gates and of the
 core clock ports on the north edge, and rows O1 and O2 from the review of the
@@ -429,14 +429,27 @@ Bench runs are named by their ``+test`` argument.
        an access starts;
        ``make check-flat-timing`` and ``make check-view-timing`` on the next
        build
+   * - F16
+     - medium
+     - One 4-bit slot select register in the read sequencer fed the slot
+       multiplexers of all four column groups, 512 bits spread over 400 um of
+       the north strip. Sign-off of the routed closure build missed setup at
+       SS by 104.1 ps on 42 column output registers, the path running from
+       ``bank_select`` through an inverter of fan-out 10 and 150 um of
+       buffered wire.
+     - Each column group loads its own copy of the slot select from
+       ``command_select`` on the same edge, kept apart in synthesis, so each
+       copy is placed beside the multiplexers that it drives. The read
+       latency does not change.
+     - every bench run that drains a frame (the model scores every block);
+       sign-off of slack on the next build
    * - O1
      - low
      - The top's tree script delayed the output gate copies, found by the
        name ``u_out_gate``, by 30 ps for the ``xe_tready`` path. After the
        change no gate has that name, so the rule does nothing, and its
        comment no longer holds.
-     - Open: the rule and its setting are removed with the next change to
-       the top's tree script.
+     - The rule and its setting are removed from the tree script.
      - review of the tree stage log (no lagged copy is reported)
    * - O2
      - low

@@ -274,8 +274,11 @@ is 64 parallel 32-bit subtract-and-sign compares and a 64-input AND tree.
 active source, then channel 1, and so on, using the slot's own copy of
 ``source_count``. All blocks pass the same read pipeline, and a block whose
 presence bit is clear has its data forced to zero. Each column group has its
-own slot mux and output register by the north edge, followed by the output
-FIFO and the two-entry output stage (see Output FIFO depth).
+own copy of the slot select, its own slot mux and its output register by the
+north edge, followed by the output FIFO and the two-entry output stage (see
+Output FIFO depth). A single select register for all four groups missed setup
+at SS by 104.1 ps in sign-off of the closure build, since it drove 512
+multiplexer bits over 400 um.
 
 ``reg_port`` synchronizes ``reg_req`` with ``ctb_sync2``, samples the address,
 write flag and data behind it, performs the access and raises ``reg_ack`` from
@@ -762,6 +765,15 @@ ordered in a serpentine over bands of 2.7 um and cut into two pieces of equal
 count. At the top the core flops are cut into eight horizontal strips of
 equal count, chain 0 the southern one, and each strip is walked in 2.7 um
 columns from east to west, so that every chain ends near the west edge.
+
+In shift the top aims each partition's ``rx_clk`` pin at the mean arrival of
+its own registers, less the partition's receive insertion and a 20 ps lead,
+so the receive flops shift just ahead of the core flops. The aim is set at the
+tree stage and again on global-route parasitics before detailed routing. The
+partition's core pin can still come later than its receive pin (115 ps at SS
+in flat timing of the closure build), so the partition repairs shift hold
+twice: with both pins on one edge, and with the core pin 120 ps late. Its
+receive-to-core paths then hold for any offset in that range.
 
 .. list-table::
    :header-rows: 1

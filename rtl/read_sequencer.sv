@@ -139,7 +139,6 @@ module read_sequencer
 
   logic                         bank_valid;
   logic [TAG_BITS-1:0]          bank_tag;
-  logic [SLOTS-1:0]             bank_select;
   logic                         bank_clk;
 
   always_ff @(posedge clk) begin
@@ -159,7 +158,6 @@ module read_sequencer
 
   always_ff @(posedge bank_clk) begin
     bank_tag <= command_tag;
-    bank_select <= command_select;
   end
 
   logic                         return_valid;
@@ -186,16 +184,25 @@ module read_sequencer
     return_tag <= bank_tag;
   end
 
-  // select the draining slot per column; no select gives the zero block
+  // Select the draining slot per column; no select gives the zero block.
+  // Each column takes its own copy of the slot select, because one select
+  // register fanning out to all four column groups across the die missed
+  // setup at SS. The copies are kept so synthesis does not merge them.
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    logic [SLOTS-1:0]       column_select;
     logic [COLUMN_BITS-1:0] selected;
     logic [COLUMN_BITS-1:0] data;
     logic                   gated_clk;
 
+    (* keep *)
+    always_ff @(posedge bank_clk) begin
+      column_select <= command_select;
+    end
+
     always_comb begin
       selected = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        selected = selected | (read_data[c][s] & {COLUMN_BITS{bank_select[s]}});
+        selected = selected | (read_data[c][s] & {COLUMN_BITS{column_select[s]}});
       end
     end
 
