@@ -72,7 +72,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call flow_run,cts,4_cts)
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call flow_stamp,$< $(FLOW_LIB) flow/lib/route.tcl flow/lib/clock_procs.tcl flow/lib/clock_balance.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
+	$(call flow_stamp,$< $(FLOW_LIB) flow/lib/route.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_run,route,5_route)
@@ -136,7 +136,7 @@ ci-place:
 	    $(FLOW_OPENROAD) -log build/ctb_port/logs/checks_$$mode.log flow/lib/stage.tcl || exit 1; \
 	done
 
-# Hold repair on the routed top, then its final files in place of the finish stage's
+# Tester clock delays and hold repair on the routed top, then its final files in place of the finish stage's
 # The repair starts from the routed database and its own extraction in a folder of its own, so that a repeated run never starts from its own result.
 ifeq ($(BLOCK),ctb_top)
 ECO_BUILD = $(FLOW_BUILD)/eco
@@ -145,12 +145,12 @@ ECO_FILES = 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.spef 6_final.
 eco: $(ECO_BUILD)/6_final.odb
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/finish.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
+	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_procs.tcl flow/lib/clock_balance.tcl flow/lib/finish.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
 
 $(ECO_BUILD)/6_final.odb: $(FLOW_STAMPS)/eco.sha
-	@mkdir -p $(ECO_BUILD) && echo "repairing hold on the routed $(BLOCK)"
-	$(FLOW_ENV) STAGE=eco ECO_EXTRACT=1 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_extract.log flow/lib/stage.tcl
-	$(FLOW_ENV) STAGE=eco CORNERS="SS FF" $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco.log flow/lib/stage.tcl
+	@mkdir -p $(ECO_BUILD) && echo "delaying the tester clock and repairing hold on the routed $(BLOCK)"
+	$(FLOW_ENV) STAGE=eco ECO_STEP=extract $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_extract.log flow/lib/stage.tcl
+	$(FLOW_ENV) STAGE=eco ECO_STEP=repair CORNERS="SS FF" $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco.log flow/lib/stage.tcl
 	$(FLOW_ENV) BUILD=$(ECO_BUILD) STAGE=finish $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_finish.log flow/lib/stage.tcl
 	cd $(ECO_BUILD) && cp $(ECO_FILES) $(CURDIR)/$(FLOW_BUILD)/
 	cp $(ECO_BUILD)/reports/6_final.png $(ECO_BUILD)/reports/6_final_timing.rpt $(FLOW_BUILD)/reports/

@@ -133,9 +133,6 @@ set shift_receive_lead 20.0
 # Routing
 set route_adjustments {M2 0.25 M3 0.15 M4 0.2 M5 0.15 M6 0.2 M7 0.15}
 set route_setup_margin 40
-set route_leaf_window 45.0
-set leaf_pad_cell BUFx2_ASAP7_75t_R
-set leaf_pad_step 20.0
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Layout

@@ -34,16 +34,23 @@ proc find_spares {region function {x_um ""} {y_um ""}} {
   return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
 }
 
-load_stage 5_route
+# Take the routed database
+# Extraction runs in a session of its own, because it drops the router's patches from the database in memory, which the
+# repaired database must keep.
 set eco_build $build/eco
 file mkdir $eco_build
+set eco_step $::env(ECO_STEP)
+if {$eco_step ni {extract repair}} {
+  error "unknown ECO step $eco_step"
+}
+load_stage 5_route
+set spef $eco_build/5_route.spef
 
-# Extract the routed database in a session of its own
-# Extraction drops the router's patches from the database in memory, which the repaired database must keep.
-if {[info exists ::env(ECO_EXTRACT)]} {
+# Extract in a session of its own
+if {$eco_step eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $eco_build/5_route.spef
-  puts "wrote $eco_build/5_route.spef"
+  write_spef $spef
+  puts "wrote $spef"
   return
 }
 set ::clock_tree_built 1
@@ -53,10 +60,10 @@ read_sdc $sdc_func
 # Read once for several corners, the fast corner's hold came out several ps away from sign-off's.
 if {[llength $corners] > 1} {
   foreach corner $corners {
-    read_spef -corner $corner $eco_build/5_route.spef
+    read_spef -corner $corner $spef
   }
 } else {
-  read_spef $eco_build/5_route.spef
+  read_spef $spef
 }
 
 # Limit repair to the cells that synthesis may use, and free the hold buffers
@@ -68,19 +75,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_routing_layers -signal $min_layer-$top_layer -clock $clock_min_layer-$top_layer
-
-# Time as the tree stage repaired, with the scan enable free
-# At the top the MAC inputs count from the ideal receive clock, because the registers that capture them lie inside the partitions, so they stay out of repair as after the tree.
-unset_case_analysis [get_ports scan_enable]
-if {$block eq "ctb_top"} {
-  set_false_path -hold -from [get_ports {rx?_tvalid rx?_tdata[*] rx?_tkeep[*] rx?_tlast rx?_tuser}]
-}
-report_to eco_before.rpt {
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -min
-  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
-}
 
 # Record the pins and places of every signal net
 proc net_pins {} {
@@ -97,47 +91,196 @@ proc net_pins {} {
   }
   return $pins
 }
+
+# Record each placed cell's master
+proc placed_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+# Legalize the new and resized cells only
+# Every other cell is locked meanwhile, so that no untouched net has to be routed again. A new cell keeps one site free
+# on each side, because a delay cell legalized against a flop left that flop's scan-enable pin without an access point.
+proc legalize_new {masters_before} {
+  set locked {}
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "legalized [llength $moved] new and resized cells with [llength $locked] cells locked"
+}
+
+# Route again every net whose pins changed or moved, fill, and route in detail
+# The detailed router keeps the wires of the nets that kept their pins. It can stop on a pin without an access point
+# (DRT-1231) on a net that was not touched, beside a new cell; that net's wires are then destroyed too and routing runs again.
+proc reroute_changed {pins_before label} {
+  global route_adjustments reports vt_list fill_cells
+  set rerouted 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "rerouting $rerouted nets"
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/${label}_overflow.rpt
+
+  set fills {}
+  foreach vt $vt_list {
+    foreach cell $fill_cells {
+      lappend fills [regsub {_R$} $cell _[string map {VT ""} $vt]]
+    }
+  }
+  filler_placement [lsort -unique $fills]
+  check_placement -verbose
+  global_connect
+
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${label}_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      global_connect
+      return
+    }
+
+    # Destroy the wires of each net with a pin that the router found without an access point
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set destroyed 0
+    foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set slash [string last / $pin_name]
+      set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no pin $pin_name for DRT-1231"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+      puts "no access point at $pin_name: routing its net [[$iterm getNet] getName] again"
+    }
+    if {!$destroyed} {
+      error "DRT-1231 again on pins whose nets have no wires left"
+    }
+    global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/${label}_overflow.rpt
+  }
+  error "detailed routing stopped on pins without access points $attempt times"
+}
+
+source flow/lib/clock_procs.tcl
+source flow/lib/clock_balance.tcl
 set pins_before [net_pins]
+set masters_before [placed_masters]
+remove_fillers
+
+# Delay the tester clock to the early receive pins on the extracted tree, where the block has receive muxes
+# The tree stage aims the receive pins in shift on placement estimates, and after routing they came 35 to 80 ps early, so the
+# receive flops led the partitions' core flops in shift. Each pin is aimed again at the top's register mean in shift less
+# the partition's receive insertion and the lead, as the tree stage does. The functional mode selects the receive clocks,
+# so the tester clock is timed by a probe clock on its port, and every figure is taken before the first edit, because an
+# edited net loses its extracted parasitics.
+if {[info exists shift_receive_lead]} {
+  set corner_name [lindex $corners 0]
+  set rx_insertion ""
+  set channel [open $partition_build/ctb_port_$corner_name.insertion]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "rx_clk"} {
+      set rx_insertion [lindex $line 1]
+    }
+  }
+  close $channel
+  if {$rx_insertion eq ""} {
+    error "no rx_clk insertion at $corner_name in $partition_build"
+  }
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set corner [lindex [dict keys $means] 0]
+  set core_mux [port_mux core_clk]
+  set core_shift [expr {[arrival_at [$core_mux getName]/B1 scan_probe $corner] - [arrival_at [$core_mux getName]/A1 core_clk $corner]}]
+  set shift_target [expr {[dict get $means $corner] * 1e12 + $core_shift - $rx_insertion - $shift_receive_lead}]
+  set shift_plan {}
+  foreach link {0 1 2 3} {
+    set mux [port_mux rx_clk$link]
+    set arrival [expr {[arrival_at [$mux getName]/B1 scan_probe $corner] + [arrival_at u_port$link/rx_clk rx_clk$link $corner]
+      - [arrival_at [$mux getName]/A1 rx_clk$link $corner]}]
+    puts [format "u_port%d/rx_clk at %.1f ps in shift at %s, target %.1f ps" $link $arrival $corner_name $shift_target]
+    lappend shift_plan [list $mux [expr {$shift_target - $arrival}]]
+  }
+
+  # Insert the delays, reading the cell delay from the first one
+  set ::clock_pads 0
+  set step ""
+  foreach entry $shift_plan {
+    lassign $entry mux deficit
+    if {$deficit < $delay_step / 2} {
+      continue
+    }
+    $mux setDoNotTouch 0
+    if {$step eq ""} {
+      set first [delay_chain [$mux findITerm B1] $delay_cell 1 clock_scan_pad]
+      set step [cell_delay $first scan_probe $corner]
+      puts [format "%s delays the tester clock %.1f ps at %s" $delay_cell $step $corner_name]
+      delay_chain [$mux findITerm B1] $delay_cell [expr {max(1, round($deficit / $step)) - 1}] clock_scan_pad
+    } else {
+      delay_chain [$mux findITerm B1] $delay_cell [expr {max(1, round($deficit / $step))}] clock_scan_pad
+    }
+    $mux setDoNotTouch 1
+  }
+  delete_clock [get_clocks scan_probe]
+  puts "delayed the tester clock to the receive pins with $::clock_pads cells"
+}
+
+# Time as the tree stage repaired, with the scan enable free
+# At the top the MAC inputs count from the ideal receive clock, because the registers that capture them lie inside the partitions, so they stay out of repair as after the tree.
+unset_case_analysis [get_ports scan_enable]
+if {$block eq "ctb_top"} {
+  set_false_path -hold -from [get_ports {rx?_tvalid rx?_tdata[*] rx?_tkeep[*] rx?_tlast rx?_tuser}]
+}
+report_to eco_before.rpt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+}
 
 # Repair hold and legalize the new buffers once
 # Inside incremental global routing the repair legalized after every pass, a minute each, so the nets are routed globally again afterwards.
-remove_fillers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
-
-# Route again every net whose pins changed or moved
-set rerouted 0
-dict for {name entries} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
-    continue
-  }
-  set net [[ord::get_db_block] findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "rerouting $rerouted nets"
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/eco_overflow.rpt
-
-# Fill again
-set fills {}
-foreach vt $vt_list {
-  foreach cell $fill_cells {
-    lappend fills [regsub {_R$} $cell _[string map {VT ""} $vt]]
-  }
-}
-filler_placement [lsort -unique $fills]
-check_placement -verbose
-global_connect
-
-# Route in detail, which keeps the wires of the nets that kept their pins
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-global_connect
+legalize_new $masters_before
+reroute_changed $pins_before eco
 write_db $eco_build/5_route.odb
 puts "saved $eco_build/5_route.odb"

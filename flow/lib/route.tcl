@@ -65,46 +65,6 @@ report_to 5_route_grt_timing.rpt {
   report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 1
 }
 
-# Balance the clock leaves and the tester clock on global-route parasitics, where the block asks for it
-# The tree stage balances on placement estimates. After detailed routing the top's read-side leaves came 50 ps ahead of the
-# tracker's, and the receive pins 80 ps early in shift, at SS. Each pass is routed globally again before it is measured.
-if {[info exists route_leaf_window]} {
-  source flow/lib/clock_procs.tcl
-  source flow/lib/clock_balance.tcl
-  set channel [open $partition_build/ctb_port_SS.insertion]
-  set rx_insertion ""
-  foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "rx_clk"} {
-      set rx_insertion [lindex $line 1]
-    }
-  }
-  close $channel
-  set ::leaf_pads 0
-  set ::scan_pads 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    puts "clock balance pass $pass"
-    set changes [pad_early_leaves core_clk SS $route_leaf_window $leaf_pad_cell $leaf_pad_step]
-    incr changes [delay_receive_pins SS $rx_insertion $shift_receive_lead $delay_cell $delay_step]
-    if {!$changes} {
-      break
-    }
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_overflow_balance.rpt
-    read_sdc $sdc_func
-    estimate_parasitics -global_routing
-  }
-  puts "balanced the clock with $::leaf_pads leaf delay cells and $::scan_pads tester clock delay cells"
-  report_to 5_route_grt_balanced.rpt {
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-    report_tns -min
-    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
-    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
-  }
-}
-
 # Check antennas
 # The kit's technology LEF has no antenna rules, so there is nothing for repair_antennas to fix and only the check is run.
 report_to 5_route_antenna.rpt {
