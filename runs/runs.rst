@@ -299,3 +299,39 @@ fix.
      - 0 router violations
      - -
      - Closure build
+   * - ctb_port rebuilt from the tree stage, statistics read gate at the root, shift hold with the core pin 120 ps late
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +6.6
+     - 0
+     - +1.5
+     - 0
+     - 0 router violations, drc passes
+     - 4,281 standard cells
+     - Partition idle power and shift offset
+   * - ctb_top routing stage on the closure tree, leaves balanced on global-route parasitics
+     - global route (stopped before detailed routing)
+     - -167.6
+     - -2,469.7
+     - -
+     - 0
+     - -
+     - -
+     - Top clock balanced on the routed tree
+   * - ctb_top closure build, ECO padding 534 clock leaves on the extracted tree
+     - detailed routing of the ECO (stopped on DRT-1231, then stopped by hand)
+     - -
+     - -
+     - -
+     - -
+     - DRT-1231 on one scan-enable pin
+     - -
+     - Top clock balanced on the routed tree
+   * - ctb_top release build, ECO padding 1,248 clock leaves on the extracted tree
+     - detailed routing of the ECO
+     - -
+     - -
+     - -
+     - -
+     - 911 router violations
+     - -
+     - Top clock balanced on the routed tree

@@ -132,23 +132,30 @@ proc legalize_new {masters_before} {
   puts "legalized [llength $moved] new and resized cells with [llength $locked] cells locked"
 }
 
-# Route again every net whose pins changed or moved, fill, and route in detail
-# The detailed router keeps the wires of the nets that kept their pins. It can stop on a pin without an access point
-# (DRT-1231) on a net that was not touched, beside a new cell; that net's wires are then destroyed too and routing runs again.
+# Route every signal net again on new guides, fill, and route in detail
+# Routing only the nets whose pins changed stopped on a scan-enable pin without an access point (DRT-1231) on a net that
+# was not touched, and after its wires were destroyed the router left 378 violations. With every signal wire destroyed the
+# router computes pin access as on a fresh layout, as the routing stage does. Routing runs again while violations are left.
 proc reroute_changed {pins_before label} {
   global route_adjustments reports vt_list fill_cells
-  set rerouted 0
+  set changed 0
   dict for {name entries} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entries} {
+      incr changed
+    }
+  }
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set wire [[[ord::get_db_block] findNet $name] getWire]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
-    incr rerouted
   }
-  puts "rerouting $rerouted nets"
+  puts "$changed nets changed their pins; routing all $destroyed routed signal nets again"
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -168,9 +175,15 @@ proc reroute_changed {pins_before label} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/${label}_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
+    if {!$failed && [drt::detailed_route_num_drvs] == 0} {
       global_connect
       return
+    }
+
+    # Route again where violations are left
+    if {!$failed} {
+      puts "[drt::detailed_route_num_drvs] violations left after detailed routing: routing again"
+      continue
     }
 
     # Destroy the wires of each net with a pin that the router found without an access point
@@ -195,9 +208,8 @@ proc reroute_changed {pins_before label} {
     if {!$destroyed} {
       error "DRT-1231 again on pins whose nets have no wires left"
     }
-    global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/${label}_overflow.rpt
   }
-  error "detailed routing stopped on pins without access points $attempt times"
+  error "detailed routing left violations or stopped on pins without access points $attempt times"
 }
 
 source flow/lib/clock_procs.tcl

@@ -36,9 +36,11 @@ reason in its commit: root clock gates in every unit (the idle power ratio,
 59.1% against 15%, and the design review of root gates), a register copy of
 the configuration beside each partition (flat timing, -157.3 ps at SS), the
 partition's beat cleared with its flush (top setup, -81.6 ps at SS), the
-tracker waiting on a flushing port (a failing bench case), and a two-entry
+tracker waiting on a flushing port (a failing bench case), a two-entry
 output stage that keeps `xe_tready` off every clock-gate enable (tree-stage
-setup, -97.7 ps at SS).
+setup, -97.7 ps at SS), a register copy of `stat_addr` beside each partition
+(flat timing, -249.6 ps at SS) and a copy of the slot select in each column
+group of the read return (top setup, -104.1 ps at SS).
 
 ## Targets and results
 
