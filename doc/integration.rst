@@ -11,9 +11,9 @@ under ``u_portN``. The X-engine stream, ``core_clk`` and ``scan_clk`` are on
 the north edge, and the register port, the core reset and the other scan
 ports are on the west edge. The ports are listed in the Mridangam-CTB
 Interface, section Top ports. Every figure below names the run that made it.
-The closure build is the routed top and partition of the record Closure build
-in runs/, and run B the earlier top of the record Top rebuild on the faster
-partition.
+The release build is the routed top and partition of the record Release build
+in runs/, the closure build the one before it (record Closure build), and run
+B the earlier top of the record Top rebuild on the faster partition.
 
 Outline and pins
 ================
@@ -151,7 +151,7 @@ registers. The block's insertion is at most 595 ps on ``core_clk`` and 350 ps
 on ``rx_clkN`` at every corner, counted from its ports to the latest
 register, with at most 100 ps of ``core_clk`` skew over both levels. The
 Liberty views carry each clock pin's latency. The table gives the arrivals of
-the closure build (``make check-clocks BLOCK=ctb_top`` on the routed levels,
+the release build (``make check-clocks BLOCK=ctb_top`` on the routed levels,
 with the sign-off extraction).
 
 .. list-table::
@@ -163,37 +163,38 @@ with the sign-off extraction).
      - FF
      - limit
    * - ``core_clk`` at the partition pins (top's share)
-     - 277.5 to 295.3
-     - -
+     - 272.3 to 285.5
+     - 163.7 to 175.4
      - 320
    * - ``core_clk``, top's registers, mean / latest
-     - 496.5 / 558.7
-     - 295.7 / 353.5
+     - 504.1 / 598.4
+     - 298.2 / 357.2
      - 595 latest
    * - ``core_clk``, registers of both levels, mean / latest
-     - 509.9 / 565.3
-     - 312.2 / 363.6
+     - 513.0 / 598.4
+     - 308.4 / 357.2
      - 595 latest
    * - ``core_clk`` skew among the top's registers
-     - 111.7
-     - 104.7
+     - 141.9
+     - 97.6
      - 80
    * - ``core_clk`` skew over both levels
-     - 118.3
-     - 114.8
+     - 141.9
+     - 97.6
      - 100
    * - ``rx_clkN`` at the partition pin (top's share)
-     - 50.6 to 55.7
-     - 27.9 to 30.4
+     - 50.5 to 55.2
+     - 27.9 to 30.2
      - 100
-   * - ``rx_clkN``, partition's receive registers, mean
-     - 247.3 to 252.4
-     - 145.1 to 147.6
+   * - ``rx_clkN``, partition's receive registers, latest
+     - 247.5 to 252.2
+     - 145.2 to 147.4
      - 350 latest
 
-The ``rx_clkN`` means add the partition's own mean (196.7 ps at SS, 117.1 ps
-at FF) to the top's share. The closure build meets the insertion limits and
-misses the ``core_clk`` skew limits, as Known weaknesses explains.
+The ``rx_clkN`` figures add the partition's own latest receive register
+(197.0 ps at SS, 117.2 ps at FF) to the top's share. The release build meets
+the ``rx_clkN`` limits and misses the ``core_clk`` limits at SS, the latest
+register by 3.4 ps, as Known weaknesses explains.
 
 Interfaces and port budgets
 ===========================
@@ -267,7 +268,7 @@ budgets on the tester clock.
 The MAC drives an AXI4-Stream of 256 bits without backpressure. Its outputs
 must reach the pins at most 0.90 ns after the ``rx_clkN`` edge and hold for at
 least 0 ns after it. Hold on these ports is thin, since flat timing of the
-closure build gives them +12.7 ps at FF (``make check-flat-timing``, its MAC
+release build gives them +21.1 ps at FF (``make check-flat-timing``, its MAC
 inputs lines).
 The packet format and the checks are in the Mridangam-CTB Interface, section
 MAC receive.
@@ -375,14 +376,17 @@ driven by the inverted output of the flop before it.
    * - chains
      - length (flops)
      - output
-   * - 0 to 7
-     - 4,158
+   * - 0, 2, 4, 6
+     - 4,163
+     - inverted
+   * - 1, 3, 5, 7
+     - 4,164
      - not inverted
 
 The lengths come from ``make check-scan BLOCK=ctb_top SCAN_STAGE=6_final`` on
-the closure build, which shifted a pattern through every chain with none
-wrong. Each chain holds 3,071 partition flops and 1,087 of the top's own,
-with two lockup latches.
+the release build, which shifted a pattern through every chain with none
+wrong. Each chain holds 3,071 partition flops and 1,092 or 1,093 of the top's
+own, with two lockup latches.
 
 Use the ports as follows.
 
@@ -402,8 +406,8 @@ Use the ports as follows.
 #. Run ``scan_clk`` at 100 MHz or slower with a 50% duty cycle. Change
    ``scan_in`` within 2.0 ns after each rising edge and strobe ``scan_out`` in
    the last 2.0 ns before the next, both counted from the mean arrival of
-   ``scan_clk`` at the registers (620.9 ps at SS in the closure build). A full
-   load takes 4,158 cycles.
+   ``scan_clk`` at the top's registers (580.5 ps at SS in the release build). A full
+   load takes 4,164 cycles.
 #. With the test done, stop the clocks low, set ``scan_mode`` to 0 and apply
    ``core_rst_n`` and every ``rxN_rst_n`` at their minimum lengths.
 
@@ -442,18 +446,18 @@ bumps is outside it.
      - run
    * - ``ctb_port``
      - 1%
-     - 0.83%
-     - 0.78%
+     - 0.82%
+     - 0.77%
      - partition sign-off
    * - ``ctb_top``
      - 2%
-     - 0.93%
-     - 0.84%
-     - closure build sign-off
+     - 0.87%
+     - 0.83%
+     - release build sign-off
    * - both added
      - 3%
-     - 1.76%
-     - 1.62%
+     - 1.69%
+     - 1.61%
      - ``make check-ir-share``
 
 The analysis takes 4 mW for each ``fakeram_256x128`` (64 mW for the bank
@@ -462,10 +466,11 @@ the specification does, and standard-cell power from the ``workload`` bench
 run. The SRAM Liberty models, which are typical only, give 2.18 mW for a bank
 and 3.9 mW for a two-clock SRAM on the same workload at TT (sign-off power
 runs of both levels), so budget your supply for the larger figure.
-Standard-cell power of the whole block at TT on the closure build is
-25.8 mW at full load and 4.37 mW at idle (``make check-power-ratio``, every
-pin annotated from the bench). The idle figure is 16.9% of full load against
-the specification's 15%; it was 59.1% on run B, before the root gates.
+Standard-cell power of the whole block at TT on the release build is
+24.6 mW at full load and 3.49 mW at idle (``make check-power-ratio``, every
+pin annotated from the bench). The idle figure is 14.2% of full load against
+the specification's 15%; it was 16.9% on the closure build and 59.1% on run
+B, before the root gates.
 
 Items the sign-off command cannot judge
 =======================================
@@ -479,16 +484,16 @@ project stands in for each.
    :widths: 22 43 35
 
    * - item
-     - what the command reads, closure build
+     - what the command reads, release build
      - what stands in
    * - hold of the MAC inputs in ``func``
-     - -162.3 ps at SS, -125.1 ps at TT, -103.7 ps at FF on all 1,164 MAC
-       inputs, because its mean clock arrival leaves out the registers inside
-       the partitions, where every MAC input is captured, and so counts from
-       the ideal receive clock
+     - -128.5 ps at SS, -102.0 ps at TT, -91.2 ps at FF on 1,165 to 1,192
+       MAC inputs, because its mean clock arrival leaves out the registers
+       inside the partitions, where every MAC input is captured, and so counts
+       from the ideal receive clock
      - flat timing of both levels, which reads the partitions' netlists
-       (``make check-flat-timing``): +34.8 ps at SS, +19.3 ps at TT and
-       +12.7 ps at FF
+       (``make check-flat-timing``): +62.4 ps at SS, +36.3 ps at TT and
+       +21.1 ps at FF
    * - port buffers
      - the MAC pins run straight to the partition pins, and the check cannot
        see the partition's buffer behind each of its pins
@@ -497,25 +502,23 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. The closure build gave SIGNOFF PASS for the
-partition and SIGNOFF OPEN at the top, where slack and electrical hold open
+The block is not signed off. The release build gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL at the top, where slack and electrical hold open
 items. The README lists every target with its figure. The following
 weaknesses matter to you.
 
-- ``core_clk`` skew is 111.7 ps among the top's registers and 118.3 ps over
-  both levels at SS, against 80 ps and 100 ps. The latest register is within
-  595 ps at every corner.
-- Setup at SS misses by 104.1 ps on 42 read-return endpoints of the top, and
-  170 data pins of the top exceed the 320 ps slew limit, both after detailed
-  routing.
-- Flat timing misses setup by 249.6 ps at SS from the register port's
-  ``stat_addr`` into the far partition's statistics read port, and hold by
-  up to 52.4 ps in shift inside the partitions, where the receive registers
-  lead the core registers.
-- Idle standard-cell power is 16.9% of full load against 15%.
+- ``core_clk`` skew is 141.9 ps among the top's registers and over both
+  levels at SS, against 80 ps and 100 ps, and the latest register is at
+  598.4 ps, 3.4 ps over 595 ps. At FF skew is 97.6 ps.
+- Setup at SS misses by 39.1 ps on two scan paths of the top (a chain-start
+  lockup latch into its first flop's scan input), and eight data pins of the
+  top exceed the 320 ps slew limit, worst 0.369 ns.
+- Flat timing misses hold in shift by up to 81.4 ps at FF inside the
+  partitions, from core flops into the receive synchronizers, because the
+  top delivers the tester clock to each receive pin after its core pin.
 - The partition's timing views are optimistic on register-fed inputs with a
-  slow slew and on output hold (``make check-view-timing``), so time the
-  boundary flat where it matters.
+  slow slew (171.3 ps on ``pkt_verdict_tag``) and on output hold (43.2 ps)
+  (``make check-view-timing``), so time the boundary flat where it matters.
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
 - The top's DRC ran on a fifth of its windows, as the check does for a large
@@ -618,7 +621,7 @@ standard-cell area that the share is taken of.
 Hand-off figures
 ================
 
-The figures below are those of the closure build. Each names the check that
+The figures below are those of the release build. Each names the check that
 made it.
 
 Hold-fixing area
@@ -639,17 +642,18 @@ at each corner (``make check-hold-area``, sign-off slack).
      - limit
      - hold slack SS / TT / FF (``func`` and ``shift``)
    * - ``ctb_port``
-     - 1,364 cells, 3.28% (scan shift 2.45%, chip ports 0.70%, boundary
-       0.09%); 1,013 from the tree stage in ``func``, 106 in ``shift``, 245
-       after global routing
+     - 1,776 cells, 4.23% (scan shift 2.47%, other 0.98%, chip ports 0.69%,
+       boundary 0.09%); 1,047 from the tree stage in ``func``, 518 in
+       ``shift`` (95 with both pins on one edge, 423 with the core pin
+       120 ps late), 256 after global routing
      - 8%
-     - +28.1 / +16.4 / +2.0 ps in both modes
+     - +19.9 / +14.7 / +1.5 ps in both modes
    * - ``ctb_top``
-     - 3,098 cells, 4.26% (scan shift 3.57%, SRAM pins 0.38%, other 0.29%,
-       boundary 0.02%); 2,550 from the tree stage, 1 in the routed repair
+     - 3,038 cells, 4.14% (scan shift 3.52%, SRAM pins 0.39%, other 0.17%,
+       boundary 0.06%); 353 of them from the repair on the routed database
      - 10%
      - met except the MAC inputs (see Items the sign-off command cannot
-       judge), -17.0 ps at FF in ``shift`` on 63 of them
+       judge) and -0.4 ps on one scan input in ``shift`` at SS
 
 Power
 -----
@@ -667,33 +671,35 @@ the bench's activity (``make check-power-ratio`` on the routed netlists):
      - full load (mW)
      - ratio
    * - ``ctb_port``, each copy
-     - 0.706
-     - 2.702
-     - 26.1%
+     - 0.477
+     - 2.435
+     - 19.6%
    * - ``ctb_top``, own cells
-     - 1.541
-     - 15.018
-     - 10.3%
+     - 1.581
+     - 14.853
+     - 10.6%
    * - chip (four copies and the top)
-     - 4.365
-     - 25.828
-     - 16.9% (limit 15%)
+     - 3.491
+     - 24.591
+     - 14.2% (limit 15%)
 
 Clocks, SLVT and IR drop
 ------------------------
 
 Insertion and skew per clock and level are in the table of section Clocks.
-The partition alone reads 228.5 ps mean, 270.0 ps latest and 67.6 ps of skew
-on ``core_clk`` and 184.9, 195.5 and 30.3 ps on ``rx_clk`` at SS
-(``make check-clocks BLOCK=ctb_port``). No cell of either level is SLVT
+The partition alone reads 236.5 ps mean, 280.5 ps latest and 69.2 ps of skew
+on ``core_clk`` and 185.5, 197.0 and 29.8 ps on ``rx_clk`` at SS
+(``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register is
+5.5 ps over its 275 ps share of the insertion. No cell of either level is SLVT
 (``make check-vt``). The static IR drop per rail and level is in section
 Power.
 
 Cell counts
 -----------
 
-The partition has 16,285 cells after synthesis and 21,526 placed; the top's
-own logic has 37,262 cells after synthesis (the sign-off size check passes). The
+The partition has 16,285 cells after synthesis and 21,912 placed; the top's
+own logic has 37,522 cells after synthesis (the sign-off size check passes),
+and the whole chip 94,838 placed. The
 Mridangam-CTB Specification, section Sizing, gives the counts by unit at RTL
 freeze against the planned sizes.
 

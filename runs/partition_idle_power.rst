@@ -82,7 +82,14 @@ Figures
      - 4.23%
    * - idle / full load at TT (``make check-power-ratio``)
      - 0.706 / 2.702 mW (26.1%)
-     - IDLE_FIGURE
+     - 0.477 / 2.435 mW (19.6%)
+
+With the top of the release build (runs/, Release build), the chip idles at
+3.491 mW against 24.591 mW at full load, 14.2% against the specification's
+15% (16.9% in the closure build)::
+
+  power ratio ctb_port: idle     ctb_tb/ctb_tb/dut/u_port0       0.477 mW standard cells (clock network 0.319 mW, macros 11.291 mW left out)
+  power ratio: chip idle 3.491 mW against full load 24.591 mW, 14.2% (at most 15%)
 
 The core tree's latest register is 280.5 ps at SS, 5.5 ps over the
 partition's 275 ps share of the core_clk insertion (the top's share to the

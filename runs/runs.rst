@@ -335,3 +335,12 @@ fix.
      - 911 router violations
      - -
      - Top clock balanced on the routed tree
+   * - ctb_top release build, tester clock delays and hold ECO, every signal net routed again
+     - sign-off (27 checks pass; slack and electrical open)
+     - -39.1
+     - -55.9
+     - -0.4 in shift at SS; MAC inputs as listed
+     - 0
+     - 0 router violations, drc passes
+     - 7,489 standard cells
+     - Release build

@@ -78,7 +78,9 @@ clock delays (four cells on this build) ahead of the hold repair.
 What is open
 ------------
 
-Register skew at the top stays at the tree stage's balance. A next attempt
+Register skew at the top stays at the tree stage's balance. The tester clock
+delays ahead of the receive muxes were kept: they are three cells, which the
+router takes without trouble. A next attempt at the leaves
 needs the tree stage itself to see routed delays: for example the tracker's
 leaves built as one cluster with room left for delay cells, or the tree
 stage's estimate scaled per layer from an earlier extraction.
@@ -86,4 +88,29 @@ stage's estimate scaled per layer from an earlier extraction.
 Results
 -------
 
-RESULTS_TABLE
+The release build kept the tree stage's balance and added three tester clock
+delays in the ECO (runs/, Release build). ``make check-clocks
+BLOCK=ctb_top`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - closure build
+     - release build
+   * - top registers, mean / latest / skew
+     - 496.5 / 558.7 / 111.7 ps
+     - 504.1 / 598.4 / 141.9 ps
+   * - across the hierarchy, latest / skew
+     - 565.3 / 118.3 ps
+     - 598.4 / 141.9 ps
+   * - partition ``core_clk`` pins
+     - 277.5 to 295.3 ps
+     - 272.3 to 285.5 ps
+   * - skew among the top's registers at FF
+     - 104.7 ps
+     - 97.6 ps
+
+The latest register now exceeds 595 ps by 3.4 ps, and skew is worse. The
+tree stage's own estimate of this build read 593.8 ps latest and 118.4 ps of
+skew at SS.

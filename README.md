@@ -15,21 +15,19 @@ The picture shows the routed `ctb_top` of this revision: the four partitions
 in a row along the south edge, the bank row of sixteen SRAMs above them, the
 frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the hold repair, from the run in the record
-Closure build.
+(`reports/6_final.png`) after the ECO, from the run in the record Release
+build.
 
-**Release 1.0, not signed off.** The figures of release 1.0 come from
-commit 8e716cb, and the commits after it change only documents and records.
-They are those of the closure build (runs/, Closure build) and of the runs
-named in the last column of the table. The partition `ctb_port` gives
-SIGNOFF PASS (28 checks, drc included; 29 with `--release`). The top `ctb_top` gives SIGNOFF FAIL:
-26 checks pass (drc, lvs, clocks and gatesim among them), `slack` and `electrical` hold only listed
-open items, and `levels` failed because the partition's run predated the
-change to `rtl/read_sequencer.sv`, a file that the partition's bench also
-reads. The partition was run again on this revision (SIGNOFF PASS, 28
-checks), and `signoff run signoff/ctb_top.toml --only levels` then passes.
-Every miss is listed in `signoff/pending` with its figure and cause, and the
-table gives each target's state.
+**Release 1.0, not signed off.** The figures of release 1.0 come from the
+release build (runs/, Release build) at commit 5186bc6, and from the
+runs named in the last column of the table. The partition `ctb_port` gives
+SIGNOFF PASS (28 checks, drc included). The top `ctb_top` gives SIGNOFF FAIL
+with 27 checks passing (drc, lvs, clocks, gatesim, mutants and levels among
+them): `slack` failed on two shift-hold items that were listed in
+`signoff/pending` only after the run, and with them listed `slack` and
+`electrical` hold only open items. Every miss is listed in `signoff/pending`
+with its figure and cause, and the table gives each target's state. The
+top's run with `--release` was not made.
 
 **RTL.** The RTL was frozen at commit 1f63b97. Each later change names its
 reason in its commit: root clock gates in every unit (the idle power ratio,
@@ -50,23 +48,23 @@ group of the read return (top setup, -104.1 ps at SS).
 | RTL coverage by the bench | 90% lines and branches | ctb_port 100% / 97.9%; ctb_top 100% / 99.0% | sign-off runs |
 | mutants caught | 85%, 70% in control | ctb_port 93.3% / 90.0%; ctb_top 90% / 85% | sign-off runs |
 | die area (goal) | ctb_port 8,700 um2, ctb_top 127,500 um2 | 8,510 um2 and 124,750 um2, fixed in the settings | sign-off runs |
-| cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized, 21,526 placed | partition sign-off |
-| cells, whole chip (planned about 94,000 placed) | - | 94,688 | top sign-off |
-| cells, top's own logic (planned about 39,700) | sign-off size check | 37,262 synthesized (size check passes) | top sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +43.0 ps at SS; ctb_top -104.1 ps at SS on 42 read-return endpoints: **missed** | sign-off runs |
-| hold at SS, TT and FF in both modes | >= 0 | ctb_port +2.0 ps; ctb_top: MAC inputs only (-162.3 ps at SS in func, a `tool:` item; flat timing gives them +12.7 ps at FF) and -17.0 ps on 63 MAC inputs in shift at FF: **missed** | sign-off runs, `make check-flat-timing` |
-| flat timing across the hierarchy | >= 0 | func: setup -249.6 ps at SS (register port's `stat_addr` into the partition), hold -3.0 ps at FF; shift: hold -52.4 to -56.8 ps inside the partitions, -14.1 ps on the MAC inputs at FF: **missed** | `make check-flat-timing` |
-| clock-pin slew at TT | 60 ps | ctb_port 38.8 ps; ctb_top 38.4 ps | sign-off runs |
-| rx_clk insertion and skew | 350 ps, 80 ps | 247.3 to 252.4 ps from the top's ports at SS (top share 50.6 to 55.7 ps); partition skew 30.3 ps | `make check-clocks` |
-| core_clk insertion | 595 ps | partition 228.5 / 270.0 ps (mean / latest); top's registers 496.5 / 558.7 ps; across the hierarchy 509.9 / 565.3 ps at SS | `make check-clocks` |
-| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 67.6 ps; top 111.7 ps; across the hierarchy 118.3 ps at SS (114.8 ps at FF): **missed** | `make check-clocks` |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 3.28%; ctb_top 4.26% | `make check-hold-area` |
+| cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized, 21,912 placed | partition sign-off |
+| cells, whole chip (planned about 94,000 placed) | - | 94,838 | top sign-off |
+| cells, top's own logic (planned about 39,700) | sign-off size check | 37,522 synthesized (size check passes) | top sign-off |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +6.6 ps at SS; ctb_top -39.1 ps at SS on 2 scan paths from a chain-start lockup latch: **missed** | sign-off runs |
+| hold at SS, TT and FF in both modes | >= 0 | ctb_port +1.5 ps; ctb_top: MAC inputs in func (-128.5 ps at SS, a `tool:` item; flat timing gives them +21.1 ps at FF), MAC inputs in shift (-22.8 ps at TT, -50.9 ps at FF) and one scan input at -0.4 ps in shift at SS: **missed** | sign-off runs, `make check-flat-timing` |
+| flat timing across the hierarchy | >= 0 | func: setup -39.1 ps at SS (the same scan path), hold -20.3 ps at FF; shift: hold -42.8 to -81.4 ps inside the partitions, core into receive synchronizers: **missed** | `make check-flat-timing` |
+| clock-pin slew at TT | 60 ps | ctb_port 48.0 ps; ctb_top 41.7 ps | sign-off runs |
+| rx_clk insertion and skew | 350 ps, 80 ps | top share 50.5 to 55.2 ps, partition 197.0 ps latest at SS; partition skew 29.8 ps | `make check-clocks` |
+| core_clk insertion | 595 ps | partition 236.5 / 280.5 ps (mean / latest, 5.5 ps over its 275 ps share); top's registers 504.1 / 598.4 ps; across the hierarchy 513.0 / 598.4 ps at SS: **missed** | `make check-clocks` |
+| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 69.2 ps; top 141.9 ps; across the hierarchy 141.9 ps at SS (97.6 ps at FF): **missed** | `make check-clocks` |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 4.23%; ctb_top 4.14% | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
-| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.83% VDD, 0.78% VSS; ctb_top 0.93% VDD, 0.84% VSS; added 1.76% and 1.62% | sign-off runs, `make check-ir-share` |
-| idle to full-load standard-cell power at TT | <= 15% | 16.9% for the chip (partition 26.1%, top 10.3%; 59.1% before the root gates): **missed** | `make check-power-ratio` |
+| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.69% and 1.61% | sign-off runs, `make check-ir-share` |
+| idle to full-load standard-cell power at TT | <= 15% | 14.2% for the chip (3.491 mW idle, 24.591 mW at full load; partition 19.6%, top 10.6%); 16.9% in the closure build | `make check-power-ratio` |
 | SLVT share of cells | <= 25% | 0% | `make check-vt` |
-| scan shift through every chain | all chains | both levels pass (8 top chains of 4,158 flops) | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | output setup within 12.2 ps; inputs fed by top registers up to 274.3 ps and output hold up to 43.7 ps optimistic at SS: **missed** | `make check-view-timing` |
+| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops) | `make check-scan` |
+| hand-off views against flat timing | 25 ps on boundary paths | output setup within 10.8 ps; inputs fed by top registers up to 171.3 ps and output hold up to 43.2 ps optimistic at SS: **missed** | `make check-view-timing` |
 
 ## Verification
 
@@ -100,36 +98,41 @@ check only as an open item of `signoff/pending`.
   counts from the mean clock arrival at the registers, and `signoff`'s mean
   arrival leaves out the registers inside hardened blocks, where every
   register that captures a MAC input lies. Sign-off at the top therefore
-  reads -162.3 ps of hold at SS on all 1,164 MAC inputs in `func` and
-  -17.0 ps at FF on 63 of them in `shift`, while flat timing
-  (`make check-flat-timing`, its "MAC inputs" lines), which reads the
-  partitions' netlists, gives them +34.8 ps at SS and +12.7 ps at FF in
-  `func`. The `func` item is listed with a `tool:` reason and flat timing
-  stands in. The top's `port_buffers` item is listed the same way, since the
-  partition buffers every input behind its pin.
-- The top's `core_clk` skew misses: 111.7 ps among its registers (80 ps) and
-  118.3 ps across the hierarchy (100 ps) at SS. Insertion is now within
-  595 ps. The tree was balanced on placement estimates; a designed trunk
-  balanced on global route (runs/, Top clock trunk) gave 94.6 to 99.4 ps at
-  global route and was not taken into this build.
-- After detailed routing the top's read return missed setup by 104.1 ps at
-  SS and 170 data pins exceeded the 320 ps slew limit, where the routing
-  stage had met both on global-route parasitics. An ECO that repaired them
-  on the routed database routed 2,215 nets again and made setup worse
-  (-481.6 ps), so it was dropped (runs/, Closure build).
-- Flat timing misses setup by 249.6 ps at SS from the register port's
-  `stat_addr` (west edge) into the far partition's statistics read port,
-  whose new address compare takes the input before its register. The
-  partition's timing view gives its inputs fixed setup figures for a fast
-  slew, so the top's sign-off does not see the path. The fix is the one made
-  for the configuration: a register copy of `stat_addr` beside each
-  partition.
+  reads -128.5 ps of hold at SS on 1,165 MAC inputs in `func`, while flat
+  timing (`make check-flat-timing`, its "MAC inputs" lines), which reads the
+  partitions' netlists, gives them +62.4 ps at SS and +21.1 ps at FF. The
+  `func` item is listed with a `tool:` reason and flat timing stands in. The
+  top's `port_buffers` item is listed the same way, since the partition
+  buffers every input behind its pin. In `shift` the same inputs read
+  -50.9 ps at FF on 610 of them.
+- The top's `core_clk` tree misses: 141.9 ps of skew among its registers and
+  across the hierarchy at SS, and its latest register at 598.4 ps, 3.4 ps
+  over 595 ps. The tree is balanced at the tree stage on placement
+  estimates. Balancing the leaves again on global-route parasitics and on
+  the routed database were both tried and dropped (runs/, Top clock balanced
+  on the routed tree).
+- The partition's latest `core_clk` register is 280.5 ps at SS, 5.5 ps over
+  its 275 ps share, since its statistics read gate became a root gate with a
+  tree of its own. Its SRAM read clocks now tap the ungated tree behind its
+  balancing delay and lag the registers that launch into them by 5 to 19 ps
+  at the tree stage, so the plan's early tap is not met there; hold repair
+  covers those inputs.
+- Setup at SS misses by 39.1 ps on two scan paths of the top, from the
+  chain-start lockup latch of chain 3 into its first top flop's scan input,
+  a half-cycle path across 120 ps of wire buffers. Eight data pins of the top
+  exceed the 320 ps slew limit, worst 0.369 ns.
+- In shift the top now delivers the tester clock to each partition's receive
+  pin after its core pin, so flat timing misses hold by up to 81.4 ps at FF
+  on core flops into the receive synchronizers inside the partitions. The
+  partition's shift repair covers a core pin up to 120 ps late, not the
+  reverse.
 - The hand-off views of the partition are optimistic on register-fed inputs
-  driven with a slow slew and on output hold, as the view timing check
-  reports; flat timing stands in for those paths.
-- Idle standard-cell power is 16.9% of full load against 15%. Each partition
-  still idles at 0.706 mW, most of it in the ungated trunk to its root gates
-  and the SRAM clock buffers.
+  driven with a slow slew (171.3 ps on `pkt_verdict_tag`) and on output hold
+  (43.2 ps), as the view timing check reports; flat timing stands in for
+  those paths.
+- The top's ECO routes every signal net again, because routing only the
+  changed nets stopped on a scan-enable pin without an access point
+  (DRT-1231) and the retry left 378 violations (runs/, Release build).
 - The bench has no run that resets the core while both output entries hold
   blocks and `xe_tready` is low (review row O2).
 - Repair on the top built buffer chains up to 29 deep on the tracker's
@@ -143,8 +146,6 @@ check only as an open item of `signoff/pending`.
   that count free), and two terms of the receive half's hold in the FIFO
   reset handshake (they matter only for a reset shorter than the specified
   8 rx edges).
-- The clock-balancing code that the partition's and the top's tree scripts
-  share is not yet in `flow/lib/`.
 - Paths through the bank SRAMs and the partition's two-clock SRAMs rest on
   models that have only a typical corner, so their figures are estimates.
 - The top's drc runs on a fifth of its windows, as the check does for a
@@ -175,11 +176,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 `make place` builds both levels through placement. `make signoff` builds
 both levels to GDS, writes the partition's timing views one corner per
-session, repairs hold on the routed top from its own extraction
-(`make -f flow/flow.mk BLOCK=ctb_top eco`, which replaces the top's final
-files), runs `signoff run` on the partition and then on the top, and runs
-the project's own checks. It takes about three and a half hours at eight threads, most
-of it in the top's detailed routing, hold repair and DRC, and runs outside CI.
+session, delays the tester clock and repairs hold on the routed top from its
+own extraction and routes the top again (`make -f flow/flow.mk BLOCK=ctb_top
+eco`, which replaces the top's final files), runs `signoff run` on the
+partition and then on the top, and runs the project's own checks. Its stages
+took about four and a half hours in all in the release build, at eight
+threads and fourteen for the ECO, most of it in the top's two detailed
+routings and its DRC. The target was not run end to end in one go. It runs
+outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
 
@@ -188,7 +192,8 @@ goes to `build/`.
 `make handoff` writes the hand-off of each level to `build/handoff/<level>/`
 from its final stages, without a sign-off run, and then runs the view timing
 check. A file is remade only when the content of its inputs changes. On built
-stages it took 54 s for `ctb_port` and 286 s for `ctb_top` at four threads.
+stages it took 61 s for `ctb_port` and 267 s for `ctb_top` at four threads in
+the release build.
 
 | file | content |
 |---|---|
