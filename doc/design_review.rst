@@ -427,8 +427,8 @@ Bench runs are named by their ``+test`` argument.
      - the counter read-back at the end of every bench run, the top's RTL
        assertion that each copy equals ``stat_addr`` outside the cycle after
        an access starts;
-       ``make check-flat-timing`` and ``make check-view-timing`` on the next
-       build
+       ``make check-flat-timing`` on the release build, where the path no
+       longer appears (worst func setup -39.1 ps, a scan path)
    * - F16
      - medium
      - One 4-bit slot select register in the read sequencer fed the slot
@@ -442,7 +442,8 @@ Bench runs are named by their ``+test`` argument.
        copy is placed beside the multiplexers that it drives. The read
        latency does not change.
      - every bench run that drains a frame (the model scores every block);
-       sign-off of slack on the next build
+       sign-off of the release build, where the read return meets setup at
+       SS
    * - O1
      - low
      - The top's tree script delayed the output gate copies, found by the
