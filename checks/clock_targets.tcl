@@ -138,7 +138,7 @@ proc port_of_net {net} {
 }
 
 proc walk_tree {port_name} {
-  global block_db tree_pins registers latches macros partition_pins other_sinks
+  global block_db tree_pins registers latches macros partition_pins other_sinks mode
   set bterm [$block_db findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return
@@ -173,6 +173,10 @@ proc walk_tree {port_name} {
       set next_tree $tree
       set next_inversions $inversions
       if {[string match *clock_mux [$inst getName]]} {
+        # Outside shift a clock mux passes only its functional input: the test input of a receive mux taps the core tree
+        if {$mode ne "shift" && [[$iterm getMTerm] getName] ne "A1"} {
+          continue
+        }
         set functional [port_of_net [[$inst findITerm A1] getNet]]
         set next_tree [expr {$functional ne "" ? $functional : [$inst getName]}]
       } elseif {[string match INV* $cell] || [string match CKINV* $cell]} {

@@ -167,6 +167,15 @@ foreach instance $partitions {
 }
 close $channel
 puts "$label: wrote $rows rows to $table"
+
+# Print the paths through named pins on request, to compare the two sides of one pin
+if {[info exists ::env(VIEW_REPORT_PINS)]} {
+  foreach name $::env(VIEW_REPORT_PINS) {
+    foreach path_side {max min} {
+      report_checks -through [get_pins $name] -path_delay $path_side -format full_clock_expanded -fields {slew cap} -digits 1
+    }
+  }
+}
 if {$side eq "flat"} {
   puts "$label: PASS"
   exit 0

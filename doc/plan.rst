@@ -766,14 +766,22 @@ count. At the top the core flops are cut into eight horizontal strips of
 equal count, chain 0 the southern one, and each strip is walked in 2.7 um
 columns from east to west, so that every chain ends near the west edge.
 
-In shift the top aims each partition's ``rx_clk`` pin at the mean arrival of
-its own registers, less the partition's receive insertion and a 20 ps lead,
-so the receive flops shift just ahead of the core flops. The aim is set at the
-tree stage and again on global-route parasitics before detailed routing. The
-partition's core pin can still come later than its receive pin (115 ps at SS
-in flat timing of the closure build), so the partition repairs shift hold
-twice: with both pins on one edge, and with the core pin 120 ps late. Its
-receive-to-core paths then hold for any offset in that range.
+In shift the tester clock reaches each receive mux from the core tree: the
+test input of each receive mux taps the partition trunk beside the branch to
+its partition. In ``scan_mode`` the core tree carries ``scan_clk``, so each
+receive mux passes the tester clock, and its receive tree shares the trunk
+with the core trees down to the band. In functional mode the mux selects its
+link's clock, and the tap is unused. The shared trunk makes the receive and
+core flops of a partition scale together between corners; a trunk of its own
+from the ``scan_clk`` port, as first built, has long wires that scale little,
+and the east receive flops came 82 ps after their core flops at FF (runs/,
+Shift window of the partition). The top then delays each receive mux's test
+input by whole cells, as far as every corner allows, so that the receive
+flops lead the top's register mean by at least 40 ps, which the MAC inputs
+need for hold in shift. The aim is set at the tree stage and again on the
+extracted top in the ECO. The partition repairs shift hold three times: with
+both pins on one edge, with the core pin 120 ps late and with the receive pin
+60 ps late, so its crossings hold for any offset in that window.
 
 .. list-table::
    :header-rows: 1

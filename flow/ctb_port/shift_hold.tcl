@@ -25,6 +25,18 @@ set_clock_latency -source $shift_core_lag [get_ports core_clk]
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_clock_latency -source 0 [get_ports core_clk]
+
+# Repair again with the receive pin late by the top's shift window
+# The top aims each receive pin in shift on its extracted tree, and the routing after that aim moved the receive registers
+# of the east partitions up to 82 ps after the core registers at FF, which broke hold from the core flops into the receive
+# synchronizers (runs/, Shift window of the partition). The MAC inputs stay out of this repair: they count from the
+# registers' mean arrival, and the top holds its receive registers ahead of its own mean in shift.
+set shift_rx_lag 60
+set_clock_latency -source $shift_rx_lag [get_ports rx_clk]
+set_false_path -hold -from [get_ports {rx_tvalid rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser}]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_clock_latency -source 0 [get_ports rx_clk]
 detailed_placement
 check_placement -verbose
 global_connect

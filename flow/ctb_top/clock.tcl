@@ -2,6 +2,7 @@
 
 set block_db [ord::get_db_block]
 source flow/lib/clock_procs.tcl
+source flow/lib/clock_balance.tcl
 set dbu [$block_db getDefUnits]
 
 # Hold the clock muxes beside their pins
@@ -98,6 +99,30 @@ foreach {first second} $partitions {
   }
 }
 set partitions [lmap entry $partitions {lindex $entry 0}]
+
+# Tap the partition trunk for the test input of each receive mux, beside the branch of its partition
+# In scan mode the core tree carries the tester clock, and each receive mux passes its test input, so the receive and core
+# trees of a partition share the trunk down to the band. Before, the tester clock reached the receive muxes by a trunk of its
+# own from the scan_clk port: its long wires scale little between corners while the core tree's cells scale much, so receive
+# registers aimed 20 ps ahead of the top's register mean at SS came 28 ps after it at FF, and the east partitions' receive
+# registers 82 ps after their core registers (runs/, Shift window of the partition). On a shared trunk the two scale together
+# and the timer credits the shared part. In functional mode each receive mux selects its own clock, and its test input is unused.
+# One buffer beside the branch drives the wire down to the mux: a trunk of three buffers took 177 ps there at SS, and the
+# receive registers then came up to 43 ps after the top's register mean.
+foreach partition $partitions {
+  if {![regexp $partition_pattern [$partition getName] -> link]} {
+    error "[$partition getName] does not match $partition_pattern"
+  }
+  set mux [port_mux rx_clk$link]
+  $mux setDoNotTouch 0
+  set branch [net_driver [[$partition findITerm core_clk] getNet]]
+  set tap [place_buffer $trunk_buffer scan_clock_tap_$link $trunk_net {*}[$branch getLocation]]
+  set input [$mux findITerm B1]
+  [$input getNet] setDoNotTouch 0
+  $input disconnect
+  $input connect [[$tap findITerm Y] getNet]
+  $mux setDoNotTouch 1
+}
 
 set span_dbu [expr {round($clock_gate_span * $dbu)}]
 set gates [lmap inst [$block_db getInsts] {
@@ -302,11 +327,19 @@ foreach {name branch_net side} [list register $register_net west register_east $
 # Only the tap nets are listed, so the trunks stay as placed and each gate copy keeps its flops unbuffered.
 # Long tree wires are repaired, because the sparse east register tree had 290 ps of wire in one net at global route.
 # The builder clusters gate copies like macros, here at most 12 within 30 um, as in the partition.
+# The receive muxes are free meanwhile, so that the repair can buffer the wire from each tap down to its mux (RSZ-3006 on a
+# kept mux otherwise); they stay where they are placed.
+foreach link {0 1 2 3} {
+  [port_mux rx_clk$link] setDoNotTouch 0
+}
 clock_tree_synthesis -clk_nets [join $tap_nets " "] -root_buf [lindex $cts_buffers end] \
   -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size 12 -macro_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+foreach link {0 1 2 3} {
+  [port_mux rx_clk$link] setDoNotTouch 1
+}
 
 # Upsize the tree buffers that drive gate copies
 # A BUFx8 took 53 ps into a cluster of 30 copies and its wire on the datapath branch, which sets the top's insertion.
@@ -582,121 +615,50 @@ puts "balanced the leaves with $pads delay buffers"
 build_bank_branch
 report_branches
 
-# Run the tester clock to the receive muxes by one trunk along the band, with a branch down the gap beside each partition, and delay it to the core tree in shift
-# The scan_clk port reached the far receive mux through 600 ps of unbuffered wire, so in shift the receive registers were clocked 350 ps after the core registers that launch into them.
-# Each receive pin is aimed at the register target less the partition's receive insertion and a lead, so that the receive registers come just ahead of the core registers in shift.
-set rx_insertion ""
-if {[file exists $record]} {
-  set channel [open $record]
-  foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "rx_clk"} {
-      set rx_insertion [lindex $line 1]
-    }
-  }
-  close $channel
-}
-if {$rx_insertion eq ""} {
-  error "no rx_clk insertion in $record"
-}
-set scan_port [$block_db findBTerm scan_clk]
-set scan_net [$scan_port getNet]
-$scan_net setDoNotTouch 0
-set port_box [[lindex [$scan_port getBPins] 0] getBBox]
-set port_location [list [$port_box xCenter] [$port_box yCenter]]
-set shift_target [expr {$target - $rx_insertion - $shift_receive_lead}]
-set band_y [expr {$pin_y + round($spine_offset * $dbu)}]
-set scan_root [place_buffer $trunk_buffer scan_clock_root $scan_net {*}$port_location]
-set band_net [[$scan_root findITerm Y] getNet]
-set band_point [list [lindex $port_location 0] $band_y]
-set receive_inputs {}
-set muxes [lsort -integer -index 1 [lmap link {0 1 2 3} {
-  set mux [port_mux rx_clk$link]
-  list $link [lindex [$mux getLocation] 0] $mux
-}]]
-foreach entry $muxes {
-  lassign $entry link mux_x mux
-  $mux setDoNotTouch 0
-  set input [$mux findITerm B1]
-  set pin ""
-  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  if {$pin eq ""} {
-    error "[$mux getName] drives no partition pin"
-  }
-  set corner [list $mux_x $band_y]
-  set turn [place_trunk scan_clock_band_$link $band_net $band_point $corner]
-  set band_net [[$turn findITerm Y] getNet]
-  set band_point $corner
-  set trunk [place_trunk scan_clock_trunk_$link $band_net $corner [$mux getLocation]]
-  $input disconnect
-  $input connect [[$trunk findITerm Y] getNet]
-  lappend receive_inputs [list $link $mux $input $pin]
-}
-foreach inst $::trunk_cells {
-  $inst setPlacementStatus PLACED
-}
+# Aim the tester clock at each receive pin, at every corner
+set ::clock_pads 0
+refresh_timing
+set shift_delays [aim_receive_pins $shift_receive_lead $delay_cell scan_clock_delay]
+puts "delayed the tester clock to the receive muxes with $shift_delays buffers"
 
-# Time the tester clock by a probe clock, since the functional mode selects the receive clocks
-# The arrival at each receive pin in shift is the probe's arrival at the mux input plus the mux and pin wire, taken from the functional clock, and the core registers move by the probe's lead or lag at the root mux.
-proc clock_arrival_at {name clock} {
-  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
-  if {![dict exists $times $clock]} {
-    error "no arrival of $clock at $name"
-  }
-  set corner [lindex [dict keys [dict get $times $clock]] 0]
-  return [expr {[dict get $times $clock $corner] * 1e12}]
-}
-create_clock -name scan_probe -period 10000 [get_ports scan_clk]
-set_propagated_clock [get_clocks scan_probe]
-set core_name [$core_mux getName]
-set core_input [$core_mux findITerm B1]
-$core_mux setDoNotTouch 0
-set shift_delays 0
-set core_delays 0
-for {set pass 0} {$pass < 8} {incr pass} {
-  refresh_timing
-  set core_shift [expr {[clock_arrival_at $core_name/B1 scan_probe] - [clock_arrival_at $core_name/A1 core_clk]}]
-  set shift_target [expr {$target + $core_shift - $rx_insertion - $shift_receive_lead}]
-  set shift_pins [dict create]
-  foreach entry $receive_inputs {
-    lassign $entry link mux input pin
-    set mux_name [$mux getName]
-    set shift_pin [expr {[clock_arrival_at $mux_name/B1 scan_probe] + [clock_arrival_at $pin rx_clk$link] - [clock_arrival_at $mux_name/A1 rx_clk$link]}]
-    dict set shift_pins $link $shift_pin
-    puts [format "shift pass %d: %s at %.1f ps in shift, target %.1f ps" $pass $pin $shift_pin $shift_target]
-  }
-
-  # Delay the core tree in shift while a receive pin comes too late for the trunk to reach
-  if {[tcl::mathfunc::max {*}[dict values $shift_pins]] > $shift_target + $delay_step / 2} {
-    buffer_ahead $core_input $delay_cell scan_clock_core_delay_$core_delays
-    incr core_delays
+# Clock each chain-start lockup latch from the pin of the partition that launches into it
+# Scan stitching clocks the latch from the partition's clock pin, but the tree builder hung it on a leaf of the top's register
+# tree: chain 3's latch then opened 236 ps after the gated clock of its first top flop, and the half-cycle path from the latch
+# missed setup by 39.1 ps at SS (runs/, Release build). On the partition pin's own net the latch opens with the launching tree
+# and holds its data for half a cycle, as a lockup latch should, and the top flop then has more than half a cycle to capture.
+set moved_latches 0
+foreach inst [$block_db getInsts] {
+  if {![regexp {^scan_lockup_(\d+)_start$} [$inst getName] -> chain]} {
     continue
   }
+  set start [lindex $scan_chain_starts $chain]
+  set partition [$block_db findInst [string range $start 0 [expr {[string last / $start] - 1}]]]
+  if {$partition eq "NULL"} {
+    error "no partition for [$inst getName] at $start"
+  }
+  set pin_net [[$partition findITerm $scan_start_clock] getNet]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  if {$old_net eq $pin_net} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $pin_net
+  incr moved_latches
 
-  # Delay the receive pins that come early
-  set changed 0
-  foreach entry $receive_inputs {
-    lassign $entry link mux input pin
-    set count [expr {int(floor(($shift_target - [dict get $shift_pins $link]) / $delay_step))}]
-    for {set k 0} {$k < $count} {incr k} {
-      buffer_ahead $input $delay_cell scan_clock_delay_$shift_delays
-      incr shift_delays
-      incr changed
+  # Remove a leaf buffer that drove only this latch
+  if {$old_net ne "NULL" && ![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [net_driver $old_net]
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $driver
     }
-  }
-  if {!$changed} {
-    break
+    odb::dbNet_destroy $old_net
   }
 }
-delete_clock [get_clocks scan_probe]
-$core_mux setDoNotTouch 1
-foreach entry $receive_inputs {
-  [lindex $entry 1] setDoNotTouch 1
-}
-puts "delayed the tester clock with $core_delays buffers to the core mux and $shift_delays to the receive muxes"
+puts "clocked $moved_latches chain-start latches from their partition pins"
 
 # Leave the MAC inputs out of the hold repair that follows the tree
 # Their budget counts from the mean arrival at the registers that capture them, which lie inside the partitions where that mean sees none, so here they count from the ideal receive clock and would take thousands of delay buffers. Flat timing times them against the partition's registers.

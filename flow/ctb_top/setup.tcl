@@ -128,11 +128,19 @@ set balance_step 40.0
 set clock_balance_window 25.0
 set bank_clock_buffer BUFx4_ASAP7_75t_R
 set ungated_leaf_cell BUFx4_ASAP7_75t_R
-set shift_receive_lead 20.0
+# In shift the receive registers lead the top's register mean by at least this much at every corner, so that the MAC inputs
+# meet hold there: at a 20 ps lead aimed at SS alone they came 28 ps after the mean at FF (runs/, Shift window of the partition).
+set shift_receive_lead 40.0
 
 # Routing
 set route_adjustments {M2 0.25 M3 0.15 M4 0.2 M5 0.15 M6 0.2 M7 0.15}
 set route_setup_margin 40
+
+# Routed-database ECO
+set eco_slew_margin 10
+set eco_hold_margin 12
+set partition_input_slew 60.0
+set partition_input_buffer BUFx4_ASAP7_75t_R
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Layout

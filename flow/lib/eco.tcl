@@ -218,62 +218,12 @@ set pins_before [net_pins]
 set masters_before [placed_masters]
 remove_fillers
 
-# Delay the tester clock to the early receive pins on the extracted tree, where the block has receive muxes
-# The tree stage aims the receive pins in shift on placement estimates, and after routing they came 35 to 80 ps early, so the
-# receive flops led the partitions' core flops in shift. Each pin is aimed again at the top's register mean in shift less
-# the partition's receive insertion and the lead, as the tree stage does. The functional mode selects the receive clocks,
-# so the tester clock is timed by a probe clock on its port, and every figure is taken before the first edit, because an
-# edited net loses its extracted parasitics.
+# Aim the tester clock at the receive pins again on the extracted tree, where the block has receive muxes
+# The tree stage aims them on placement estimates, and the routing after it moves them (runs/, Shift window of the partition).
 if {[info exists shift_receive_lead]} {
-  set corner_name [lindex $corners 0]
-  set rx_insertion ""
-  set channel [open $partition_build/ctb_port_$corner_name.insertion]
-  foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "rx_clk"} {
-      set rx_insertion [lindex $line 1]
-    }
-  }
-  close $channel
-  if {$rx_insertion eq ""} {
-    error "no rx_clk insertion at $corner_name in $partition_build"
-  }
-  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
-  set_propagated_clock [get_clocks scan_probe]
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set corner [lindex [dict keys $means] 0]
-  set core_mux [port_mux core_clk]
-  set core_shift [expr {[arrival_at [$core_mux getName]/B1 scan_probe $corner] - [arrival_at [$core_mux getName]/A1 core_clk $corner]}]
-  set shift_target [expr {[dict get $means $corner] * 1e12 + $core_shift - $rx_insertion - $shift_receive_lead}]
-  set shift_plan {}
-  foreach link {0 1 2 3} {
-    set mux [port_mux rx_clk$link]
-    set arrival [expr {[arrival_at [$mux getName]/B1 scan_probe $corner] + [arrival_at u_port$link/rx_clk rx_clk$link $corner]
-      - [arrival_at [$mux getName]/A1 rx_clk$link $corner]}]
-    puts [format "u_port%d/rx_clk at %.1f ps in shift at %s, target %.1f ps" $link $arrival $corner_name $shift_target]
-    lappend shift_plan [list $mux [expr {$shift_target - $arrival}]]
-  }
-
-  # Insert the delays, reading the cell delay from the first one
   set ::clock_pads 0
-  set step ""
-  foreach entry $shift_plan {
-    lassign $entry mux deficit
-    if {$deficit < $delay_step / 2} {
-      continue
-    }
-    $mux setDoNotTouch 0
-    if {$step eq ""} {
-      set first [delay_chain [$mux findITerm B1] $delay_cell 1 clock_scan_pad]
-      set step [cell_delay $first scan_probe $corner]
-      puts [format "%s delays the tester clock %.1f ps at %s" $delay_cell $step $corner_name]
-      delay_chain [$mux findITerm B1] $delay_cell [expr {max(1, round($deficit / $step)) - 1}] clock_scan_pad
-    } else {
-      delay_chain [$mux findITerm B1] $delay_cell [expr {max(1, round($deficit / $step))}] clock_scan_pad
-    }
-    $mux setDoNotTouch 1
-  }
-  delete_clock [get_clocks scan_probe]
-  puts "delayed the tester clock to the receive pins with $::clock_pads cells"
+  set pads [aim_receive_pins $shift_receive_lead $delay_cell clock_scan_pad]
+  puts "delayed the tester clock to the receive pins with $pads cells"
 }
 
 # Time as the tree stage repaired, with the scan enable free
@@ -289,9 +239,54 @@ report_to eco_before.rpt {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
 }
 
+# Sharpen slow edges at the partition inputs
+# The partition's timing view holds one setup and one hold figure for each input, taken with a BUFx4 driving the pin. On the
+# release build the frame tracker drove pkt_verdict_tag 170 um to u_port2 with a 291 ps edge, and the view read that input's
+# setup 171.3 ps more optimistic at SS than flat timing did. Each partition input whose edge at the slowest loaded corner is
+# slower than the limit gets a buffer beside its pin; the MAC inputs, kept as bare drops from their pins, are left out.
+if {[info exists partition_input_slew]} {
+  sta::worst_slack_cmd max
+  set sharpened 0
+  set buffer_master [[ord::get_db] findMaster $partition_input_buffer]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set slew [get_property [get_pins $pin_name] slew_max]
+      if {$slew <= $partition_input_slew} {
+        continue
+      }
+      set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master partition_input_buffer_$sharpened]
+      set new_net [odb::dbNet_create [ord::get_db_block] partition_input_buffer_${sharpened}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $iterm disconnect
+      $iterm connect $new_net
+      set box [$iterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: %.1f ps edge, buffered beside the pin" $pin_name $slew]
+      incr sharpened
+    }
+  }
+  puts "buffered $sharpened partition inputs with edges over $partition_input_slew ps"
+}
+
+# Repair the pins near the slew limit on the extracted parasitics
+# The tree and routing stages repair slew on estimates, and after routing 8 data pins of the release build were up to 49 ps over
+# the 320 ps limit at SS, each on a long net from a small driver.
+repair_design -slew_margin $eco_slew_margin -cap_margin 0
+
 # Repair hold and legalize the new buffers once
 # Inside incremental global routing the repair legalized after every pass, a minute each, so the nets are routed globally again afterwards.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The margin is wider than the tree stage's, because the routing that follows moved one shift path's hold by 10.4 ps.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 legalize_new $masters_before
 reroute_changed $pins_before eco
 write_db $eco_build/5_route.odb
