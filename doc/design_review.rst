@@ -444,6 +444,56 @@ Bench runs are named by their ``+test`` argument.
      - every bench run that drains a frame (the model scores every block);
        sign-off of the release build, where the read return meets setup at
        SS
+   * - F17
+     - high
+     - In shift the tester clock reached the receive muxes by a trunk of its
+       own from the ``scan_clk`` port. Its long wires scale little between
+       corners, while the core tree's cells scale much, so receive registers
+       aimed 20 ps ahead of the top's register mean at SS came 28 ps after it
+       at FF. Sign-off of the release build missed hold in shift on 610 MAC
+       inputs at FF (-50.9 ps), and flat timing missed hold from core flops
+       into the receive synchronizers by up to 81.4 ps at FF.
+     - The test input of each receive mux taps the partition trunk beside its
+       partition's branch, so the receive and core trees share the trunk.
+       The tree stage and the ECO delay each tap by whole cells as far as
+       every corner allows, for a lead of 40 ps on the top's register mean.
+       The partition repairs shift hold with its receive pin 60 ps late as
+       well as with its core pin 120 ps late.
+     - Partly closed. ``make check-flat-timing`` on the shift-window build
+       lists no partition crossing among the shift-hold misses (-81.4 ps at
+       FF before). The MAC inputs in shift still miss on the inner
+       partitions (-38.3 ps at FF in sign-off, -32.5 ps flat), since their
+       taps cannot lead the core tree (runs/, Shift window of the
+       partition).
+   * - F18
+     - medium
+     - The tree stage hung each chain-start lockup latch on a leaf of the
+       top's register tree, not on its partition's pin net as the plan says.
+       Chain 3's latch then opened 236 ps after the gated clock of its first
+       top flop, and the half-cycle path missed setup at SS by 39.1 ps.
+     - The tree stage moves each chain-start latch onto the net of its
+       partition's ``core_clk`` pin, where it opens with the launching tree.
+     - Sign-off of the shift-window build, where no path from a chain-start
+       latch misses setup (the worst setup path is ``xe_tready``).
+   * - F19
+     - medium
+     - The partition's timing view holds one setup and one hold figure per
+       input, taken with a BUFx4 driving the pin, and one clock-to-output
+       table per edge. Inputs that the top drives with slow edges were read
+       up to 171.3 ps optimistic on setup at SS (``pkt_verdict_tag``, a
+       291 ps edge), and the falling clock-to-output arcs lie about 40 ps
+       above the partition's own falling paths (``pkt_valid``: 434.5 ps in
+       the view at 2.88 fF, 391.4 ps timed in the partition at 3.3 fF), so
+       output hold reads optimistic at the top.
+     - Open. Buffers beside the slow partition inputs, tried in the ECO,
+       moved the slow edges onto their own inputs (1.305 ns on
+       ``scan_in[0]`` of ``u_port3``, which the view pin had hidden), and
+       were taken out. A slew limit on the view's input pins would let the
+       top's repair stages sharpen those edges. The output arcs are as the
+       view writer gives them; flat timing stands in for the boundary.
+     - ``make check-view-timing`` on the shift-window build's hand-off: input
+       setup up to 161.2 ps optimistic and output hold up to 38.5 ps at SS;
+       runs/, Shift window of the partition
    * - O1
      - low
      - The top's tree script delayed the output gate copies, found by the

@@ -133,7 +133,9 @@ X-engine data pins. The root of the core tree lies under them, above the
 middle of the bank row and of the partition row, so that the trunks to the
 partitions and the banks are short and alike. The root mux there passes
 ``scan_clk`` in scan mode. Each ``rx_clkN`` enters under its partition and
-passes its own scan mux beside the partition. Every unit at both levels has
+passes its own scan mux beside the partition; in scan mode that mux takes the
+tester clock from the core tree's partition trunk, so that the receive and
+core trees of a partition share their path to the band. Every unit at both levels has
 a root clock gate, so that at idle (links up, no packets) the clock of a unit
 stops at its root. In the partition these gate the receive side, the packet
 FIFO's release pointer, the port reader and the statistics with their read
@@ -151,8 +153,8 @@ registers. The block's insertion is at most 595 ps on ``core_clk`` and 350 ps
 on ``rx_clkN`` at every corner, counted from its ports to the latest
 register, with at most 100 ps of ``core_clk`` skew over both levels. The
 Liberty views carry each clock pin's latency. The table gives the arrivals of
-the release build (``make check-clocks BLOCK=ctb_top`` on the routed levels,
-with the sign-off extraction).
+the shift-window build (``make check-clocks BLOCK=ctb_top`` on the routed
+levels, with the sign-off extraction).
 
 .. list-table::
    :header-rows: 1
@@ -163,38 +165,38 @@ with the sign-off extraction).
      - FF
      - limit
    * - ``core_clk`` at the partition pins (top's share)
-     - 272.3 to 285.5
-     - 163.7 to 175.4
+     - 282.3 to 307.4
+     - 172.4 to 190.9
      - 320
    * - ``core_clk``, top's registers, mean / latest
-     - 504.1 / 598.4
-     - 298.2 / 357.2
+     - 495.5 / 560.3
+     - 295.6 / 342.0
      - 595 latest
    * - ``core_clk``, registers of both levels, mean / latest
-     - 513.0 / 598.4
-     - 308.4 / 357.2
+     - 520.4 / 588.7
+     - 314.2 / 372.8
      - 595 latest
    * - ``core_clk`` skew among the top's registers
-     - 141.9
-     - 97.6
+     - 110.6
+     - 90.9
      - 80
    * - ``core_clk`` skew over both levels
-     - 141.9
-     - 97.6
+     - 139.0
+     - 121.7
      - 100
    * - ``rx_clkN`` at the partition pin (top's share)
-     - 50.5 to 55.2
-     - 27.9 to 30.2
+     - 50.6 to 63.2
+     - 28.0 to 34.1
      - 100
    * - ``rx_clkN``, partition's receive registers, latest
-     - 247.5 to 252.2
-     - 145.2 to 147.4
+     - 247.2 to 259.8
+     - 145.0 to 151.1
      - 350 latest
 
 The ``rx_clkN`` figures add the partition's own latest receive register
-(197.0 ps at SS, 117.2 ps at FF) to the top's share. The release build meets
-the ``rx_clkN`` limits and misses the ``core_clk`` limits at SS, the latest
-register by 3.4 ps, as Known weaknesses explains.
+(196.6 ps at SS, 117.1 ps at FF) to the top's share. The shift-window build
+meets the ``rx_clkN`` limits and the latest ``core_clk`` register, and misses
+the ``core_clk`` skew limits, as Known weaknesses explains.
 
 Interfaces and port budgets
 ===========================
@@ -268,8 +270,8 @@ budgets on the tester clock.
 The MAC drives an AXI4-Stream of 256 bits without backpressure. Its outputs
 must reach the pins at most 0.90 ns after the ``rx_clkN`` edge and hold for at
 least 0 ns after it. Hold on these ports is thin, since flat timing of the
-release build gives them +21.1 ps at FF (``make check-flat-timing``, its MAC
-inputs lines).
+shift-window build gives them +19.4 ps at FF (``make check-flat-timing``, its
+MAC inputs lines).
 The packet format and the checks are in the Mridangam-CTB Interface, section
 MAC receive.
 
@@ -502,22 +504,29 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. The release build gave SIGNOFF PASS for the
-partition and SIGNOFF FAIL at the top, where slack and electrical hold open
-items. The README lists every target with its figure. The following
-weaknesses matter to you.
+The block is not signed off. The shift-window build (runs/, Shift window of
+the partition) gave SIGNOFF PASS for the partition and SIGNOFF FAIL at the
+top, where slack, clocks and electrical hold the open items. The README
+lists every target with its figure. The following weaknesses matter to you.
 
-- ``core_clk`` skew is 141.9 ps among the top's registers and over both
-  levels at SS, against 80 ps and 100 ps, and the latest register is at
-  598.4 ps, 3.4 ps over 595 ps. At FF skew is 97.6 ps.
-- Setup at SS misses by 39.1 ps on two scan paths of the top (a chain-start
-  lockup latch into its first flop's scan input), and eight data pins of the
-  top exceed the 320 ps slew limit, worst 0.369 ns.
-- Flat timing misses hold in shift by up to 81.4 ps at FF inside the
-  partitions, from core flops into the receive synchronizers, because the
-  top delivers the tester clock to each receive pin after its core pin.
-- The partition's timing views are optimistic on register-fed inputs with a
-  slow slew (171.3 ps on ``pkt_verdict_tag``) and on output hold (43.2 ps)
+- ``core_clk`` skew is 110.6 ps among the top's registers and 139.0 ps over
+  both levels at SS, against 80 ps and 100 ps; the latest register, 560.3 ps
+  at the top and 588.7 ps over both levels, meets 595 ps. At FF skew is
+  90.9 ps and 121.7 ps.
+- Setup at SS misses by 122.7 ps on paths from ``xe_tready`` through two
+  hold buffers of the top's ECO, and by 8.5 ps on eleven ``xe_tdata``
+  outputs. About 20 top paths in the lane merge miss hold by up to 38.3 ps at
+  FF. Four data pins of the top exceed the 320 ps slew limit, worst
+  0.393 ns, and two chain-start latch clock pins reach 61.8 ps at TT.
+- In shift, the MAC inputs of ``u_port1`` and ``u_port2`` miss hold by up to
+  38.3 ps at FF against the top's register mean: the tester clock reaches
+  their receive muxes from the partition trunk, and their receive registers
+  come 9 to 17 ps after that mean. Hold the MAC inputs still while the chains
+  shift. No crossing inside the partitions misses hold in shift any more.
+- The partition's timing views give their input pins no slew limit, and the
+  ``scan_in`` nets of the top reach the partitions with edges of 1.18 ns.
+  The views are optimistic on register-fed inputs with a slow edge (161.2 ps
+  on ``pkt_verdict[0]`` of ``u_port3`` at SS) and on output hold (38.5 ps)
   (``make check-view-timing``), so time the boundary flat where it matters.
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
@@ -642,18 +651,23 @@ at each corner (``make check-hold-area``, sign-off slack).
      - limit
      - hold slack SS / TT / FF (``func`` and ``shift``)
    * - ``ctb_port``
-     - 1,776 cells, 4.23% (scan shift 2.47%, other 0.98%, chip ports 0.69%,
-       boundary 0.09%); 1,047 from the tree stage in ``func``, 518 in
+     - 1,776 cells, 4.23% (scan shift 2.46%, other 0.99%, chip ports 0.69%,
+       boundary 0.09%); 1,047 from the tree stage in ``func``, 522 in
        ``shift`` (95 with both pins on one edge, 423 with the core pin
-       120 ps late), 256 after global routing
+       120 ps late, 4 with the receive pin 60 ps late), 252 after global
+       routing
      - 8%
-     - +19.9 / +14.7 / +1.5 ps in both modes
+     - +19.9 / +14.6 / +0.4 ps in both modes
    * - ``ctb_top``
-     - 3,038 cells, 4.14% (scan shift 3.52%, SRAM pins 0.39%, other 0.17%,
-       boundary 0.06%); 353 of them from the repair on the routed database
+     - 2,880 cells, 3.94% (scan shift 3.30%, SRAM pins 0.37%, other 0.18%,
+       boundary 0.07%); 506 of them from the repair on the routed database
      - 10%
      - met except the MAC inputs (see Items the sign-off command cannot
-       judge) and -0.4 ps on one scan input in ``shift`` at SS
+       judge), the MAC inputs of the inner partitions in ``shift`` and about
+       20 top paths in the lane merge at TT and FF
+
+The figures are from the shift-window build (``make check-hold-area`` and
+the sign-off runs).
 
 Power
 -----
@@ -675,22 +689,25 @@ the bench's activity (``make check-power-ratio`` on the routed netlists):
      - 2.435
      - 19.6%
    * - ``ctb_top``, own cells
-     - 1.581
-     - 14.853
-     - 10.6%
+     - 1.659
+     - 14.834
+     - 11.2%
    * - chip (four copies and the top)
-     - 3.491
-     - 24.591
-     - 14.2% (limit 15%)
+     - 3.569
+     - 24.570
+     - 14.5% (limit 15%)
+
+The figures are from the shift-window build; the partition's are unchanged
+from the release build to the stated digits.
 
 Clocks, SLVT and IR drop
 ------------------------
 
 Insertion and skew per clock and level are in the table of section Clocks.
-The partition alone reads 236.5 ps mean, 280.5 ps latest and 69.2 ps of skew
-on ``core_clk`` and 185.5, 197.0 and 29.8 ps on ``rx_clk`` at SS
-(``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register is
-5.5 ps over its 275 ps share of the insertion. No cell of either level is SLVT
+The partition alone reads 236.9 ps mean, 281.3 ps latest and 69.7 ps of skew
+on ``core_clk`` and 185.3, 196.6 and 30.1 ps on ``rx_clk`` at SS on the
+shift-window build (``make check-clocks BLOCK=ctb_port``). Its latest
+``core_clk`` register is 6.3 ps over its 275 ps share of the insertion. No cell of either level is SLVT
 (``make check-vt``). The static IR drop per rail and level is in section
 Power.
 

@@ -776,10 +776,13 @@ core flops of a partition scale together between corners; a trunk of its own
 from the ``scan_clk`` port, as first built, has long wires that scale little,
 and the east receive flops came 82 ps after their core flops at FF (runs/,
 Shift window of the partition). The top then delays each receive mux's test
-input by whole cells, as far as every corner allows, so that the receive
-flops lead the top's register mean by at least 40 ps, which the MAC inputs
-need for hold in shift. The aim is set at the tree stage and again on the
-extracted top in the ECO. The partition repairs shift hold three times: with
+input by whole cells, as far as every corner allows, aiming for receive flops
+40 ps ahead of the top's register mean, which the MAC inputs need for hold in
+shift. The aim is set at the tree stage and again on the extracted top in the
+ECO. On the rebuilt top no pin came early enough to take a delay: the tap
+wire down to each mux, which stands south of the partition row, takes about
+as long as the branch and the delay to the core pin, so the receive flops of
+the inner partitions still come after the mean at FF (see the record). The partition repairs shift hold three times: with
 both pins on one edge, with the core pin 120 ps late and with the receive pin
 60 ps late, so its crossings hold for any offset in that window.
 

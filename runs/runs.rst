@@ -344,3 +344,48 @@ fix.
      - 0 router violations, drc passes
      - 7,489 standard cells
      - Release build
+   * - ctb_port rebuilt from floorplan, third shift repair with the receive pin 60 ps late
+     - sign-off (SIGNOFF PASS, 29 checks; PASS with ``--release`` too)
+     - +6.1
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0 router violations, drc passes
+     - 4,281 standard cells
+     - Shift window of the partition
+   * - ctb_top tree stage, receive muxes tapped from the partition trunk by three buffers
+     - clock tree (stopped in detailed routing)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Shift window of the partition
+   * - ctb_top tree stage, one tap buffer per receive mux
+     - clock tree (stopped on RSZ-3006 at the kept mux)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Shift window of the partition
+   * - ctb_top rebuilt from floorplan, first ECO (partition inputs buffered, 12 ps hold margin)
+     - sign-off (SIGNOFF OPEN, 27 checks pass; slack and electrical open)
+     - -124.1
+     - -
+     - -33.3 in shift at SS on a scan path; MAC inputs as listed
+     - 0
+     - 0 router violations, drc passes
+     - 7,521 standard cells
+     - Shift window of the partition
+   * - ctb_top shift-window build, second ECO (10 ps hold margin, no input buffers)
+     - sign-off (SIGNOFF FAIL, 26 checks pass; slack and clocks fail, electrical open)
+     - -122.7
+     - -373.3
+     - -38.3 in shift at FF; MAC inputs as listed
+     - 0
+     - 0 router violations, drc passes
+     - 7,465 standard cells
+     - Shift window of the partition

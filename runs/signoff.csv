@@ -18,16 +18,16 @@ ctb_port,wire_length_um,265052
 ctb_top,bench_cycles,28111
 ctb_top,bench_line_rate_gbps,400
 ctb_top,bench_steady_percent,69.5
-ctb_top,cell_area_um2,7488.81
+ctb_top,cell_area_um2,7464.77
 ctb_top,core_area_um2,118747
 ctb_top,die_area_um2,124750
-ctb_top,excepted_endpoints,1564
+ctb_top,excepted_endpoints,1584
 ctb_top,exceptions,16
-ctb_top,hold_slack_ns,-0.128517
+ctb_top,hold_slack_ns,-0.137055
 ctb_top,max_delays_ns,1
 ctb_top,period_ns,1
-ctb_top,power_mw,204.421
-ctb_top,setup_slack_ns,-0.039112
+ctb_top,power_mw,204.391
+ctb_top,setup_slack_ns,-0.122676
 ctb_top,synth_cells,37522
-ctb_top,timed_endpoints,45935
-ctb_top,wire_length_um,697148
+ctb_top,timed_endpoints,45985
+ctb_top,wire_length_um,697441

@@ -138,9 +138,6 @@ set route_setup_margin 40
 
 # Routed-database ECO
 set eco_slew_margin 10
-set eco_hold_margin 12
-set partition_input_slew 60.0
-set partition_input_buffer BUFx4_ASAP7_75t_R
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # Layout

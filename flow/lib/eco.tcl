@@ -239,45 +239,6 @@ report_to eco_before.rpt {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
 }
 
-# Sharpen slow edges at the partition inputs
-# The partition's timing view holds one setup and one hold figure for each input, taken with a BUFx4 driving the pin. On the
-# release build the frame tracker drove pkt_verdict_tag 170 um to u_port2 with a 291 ps edge, and the view read that input's
-# setup 171.3 ps more optimistic at SS than flat timing did. Each partition input whose edge at the slowest loaded corner is
-# slower than the limit gets a buffer beside its pin; the MAC inputs, kept as bare drops from their pins, are left out.
-if {[info exists partition_input_slew]} {
-  sta::worst_slack_cmd max
-  set sharpened 0
-  set buffer_master [[ord::get_db] findMaster $partition_input_buffer]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-        continue
-      }
-      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-      set slew [get_property [get_pins $pin_name] slew_max]
-      if {$slew <= $partition_input_slew} {
-        continue
-      }
-      set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master partition_input_buffer_$sharpened]
-      set new_net [odb::dbNet_create [ord::get_db_block] partition_input_buffer_${sharpened}_net]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $new_net
-      $iterm disconnect
-      $iterm connect $new_net
-      set box [$iterm getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      puts [format "%s: %.1f ps edge, buffered beside the pin" $pin_name $slew]
-      incr sharpened
-    }
-  }
-  puts "buffered $sharpened partition inputs with edges over $partition_input_slew ps"
-}
-
 # Repair the pins near the slew limit on the extracted parasitics
 # The tree and routing stages repair slew on estimates, and after routing 8 data pins of the release build were up to 49 ps over
 # the 320 ps limit at SS, each on a long net from a small driver.
@@ -285,8 +246,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin 0
 
 # Repair hold and legalize the new buffers once
 # Inside incremental global routing the repair legalized after every pass, a minute each, so the nets are routed globally again afterwards.
-# The margin is wider than the tree stage's, because the routing that follows moved one shift path's hold by 10.4 ps.
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 legalize_new $masters_before
 reroute_changed $pins_before eco
 write_db $eco_build/5_route.odb

@@ -15,19 +15,24 @@ The picture shows the routed `ctb_top` of this revision: the four partitions
 in a row along the south edge, the bank row of sixteen SRAMs above them, the
 frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the ECO, from the run in the record Release
-build.
+(`reports/6_final.png`) after the ECO, from the shift-window build (runs/,
+Shift window of the partition).
 
-**Release 1.0, not signed off.** The figures of release 1.0 come from the
-release build (runs/, Release build) at commit 5186bc6, and from the
-runs named in the last column of the table. The partition `ctb_port` gives
-SIGNOFF PASS (28 checks, drc included). The top `ctb_top` gives SIGNOFF FAIL
-with 27 checks passing (drc, lvs, clocks, gatesim, mutants and levels among
-them): `slack` failed on two shift-hold items that were listed in
-`signoff/pending` only after the run, and with them listed `slack` and
-`electrical` hold only open items. Every miss is listed in `signoff/pending`
-with its figure and cause, and the table gives each target's state. The
-top's run with `--release` was not made.
+**Release 1.0, not signed off.** Release 1.0 was declared on the release
+build (runs/, Release build) at commit 5186bc6. The figures below come from
+the later shift-window build (runs/, Shift window of the partition), made
+from the committed scripts of commit 6de9c20 and the ECO of the commit that
+follows it, and from the runs named in the last column. The partition
+`ctb_port` gives SIGNOFF PASS (29 checks, drc included), with `--release`
+too. The top `ctb_top` gives SIGNOFF FAIL with 26 checks passing (drc, lvs,
+levels, gatesim and mutants among them): `slack` failed on an output-setup
+miss of 8.5 ps that was not listed and on the pending row of shift hold at
+SS, which no longer fails; `clocks` failed on two chain-start latch clock
+pins at 61.8 ps at TT against 60 ps; `electrical` holds open items only.
+`signoff/pending` now lists the new misses and drops the met row, and was
+not run again. Every miss is listed there with its figure and cause, and the
+table gives each target's state. The top's run with `--release` was not made, and
+`make signoff` was not run end to end.
 
 **RTL.** The RTL was frozen at commit 1f63b97. Each later change names its
 reason in its commit: root clock gates in every unit (the idle power ratio,
@@ -51,20 +56,20 @@ group of the read return (top setup, -104.1 ps at SS).
 | cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized, 21,912 placed | partition sign-off |
 | cells, whole chip (planned about 94,000 placed) | - | 94,838 | top sign-off |
 | cells, top's own logic (planned about 39,700) | sign-off size check | 37,522 synthesized (size check passes) | top sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +6.6 ps at SS; ctb_top -39.1 ps at SS on 2 scan paths from a chain-start lockup latch: **missed** | sign-off runs |
-| hold at SS, TT and FF in both modes | >= 0 | ctb_port +1.5 ps; ctb_top: MAC inputs in func (-128.5 ps at SS, a `tool:` item; flat timing gives them +21.1 ps at FF), MAC inputs in shift (-22.8 ps at TT, -50.9 ps at FF) and one scan input at -0.4 ps in shift at SS: **missed** | sign-off runs, `make check-flat-timing` |
-| flat timing across the hierarchy | >= 0 | func: setup -39.1 ps at SS (the same scan path), hold -20.3 ps at FF; shift: hold -42.8 to -81.4 ps inside the partitions, core into receive synchronizers: **missed** | `make check-flat-timing` |
-| clock-pin slew at TT | 60 ps | ctb_port 48.0 ps; ctb_top 41.7 ps | sign-off runs |
-| rx_clk insertion and skew | 350 ps, 80 ps | top share 50.5 to 55.2 ps, partition 197.0 ps latest at SS; partition skew 29.8 ps | `make check-clocks` |
-| core_clk insertion | 595 ps | partition 236.5 / 280.5 ps (mean / latest, 5.5 ps over its 275 ps share); top's registers 504.1 / 598.4 ps; across the hierarchy 513.0 / 598.4 ps at SS: **missed** | `make check-clocks` |
-| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 69.2 ps; top 141.9 ps; across the hierarchy 141.9 ps at SS (97.6 ps at FF): **missed** | `make check-clocks` |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 4.23%; ctb_top 4.14% | `make check-hold-area` |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +6.1 ps at SS; ctb_top -122.7 ps at SS on 19 paths from `xe_tready` through two hold buffers of the ECO, and -8.5 ps on 11 `xe_tdata` outputs: **missed** | sign-off runs |
+| hold at SS, TT and FF in both modes | >= 0 | ctb_port +0.4 ps; ctb_top: MAC inputs in func (-137.1 ps at SS, a `tool:` item; flat timing gives them +19.4 ps at FF), MAC inputs of the inner partitions in shift (-22.3 ps at TT, -38.3 ps at FF) and about 20 top paths in the lane merge (-38.3 ps at FF): **missed** | sign-off runs, `make check-flat-timing` |
+| flat timing across the hierarchy | >= 0 | func: setup -143.0 ps at SS (the same `xe_tready` path), hold -38.3 ps at FF (lane merge); shift: hold -38.3 ps at FF (lane merge) and -32.5 ps on MAC inputs; no partition crossing misses in shift (-81.4 ps before): **missed** | `make check-flat-timing` |
+| clock-pin slew at TT | 60 ps | ctb_port 49.1 ps; ctb_top 61.8 ps on 2 chain-start latch clock pins: **missed** | sign-off runs |
+| rx_clk insertion and skew | 350 ps, 80 ps | top share 50.6 to 63.2 ps, partition 196.6 ps latest at SS (259.8 ps in all); partition skew 30.1 ps | `make check-clocks` |
+| core_clk insertion | 595 ps | partition 236.9 / 281.3 ps (mean / latest, 6.3 ps over its 275 ps share); top's registers 495.5 / 560.3 ps; across the hierarchy 520.4 / 588.7 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
+| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 69.7 ps; top 110.6 ps; across the hierarchy 139.0 ps at SS (90.9 and 121.7 ps at FF): **missed** | `make check-clocks` |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 4.23%; ctb_top 3.94% | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
 | static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.69% and 1.61% | sign-off runs, `make check-ir-share` |
-| idle to full-load standard-cell power at TT | <= 15% | 14.2% for the chip (3.491 mW idle, 24.591 mW at full load; partition 19.6%, top 10.6%); 16.9% in the closure build | `make check-power-ratio` |
+| idle to full-load standard-cell power at TT | <= 15% | 14.5% for the chip (3.569 mW idle, 24.570 mW at full load; partition 19.6%, top 11.2%); 14.2% in the release build | `make check-power-ratio` |
 | SLVT share of cells | <= 25% | 0% | `make check-vt` |
 | scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops) | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | output setup within 10.8 ps; inputs fed by top registers up to 171.3 ps and output hold up to 43.2 ps optimistic at SS: **missed** | `make check-view-timing` |
+| hand-off views against flat timing | 25 ps on boundary paths | output setup within 6.6 ps; inputs driven with slow edges up to 161.2 ps optimistic on setup and output hold up to 38.5 ps optimistic at SS: **missed** | `make check-view-timing` |
 
 ## Verification
 
@@ -98,38 +103,44 @@ check only as an open item of `signoff/pending`.
   counts from the mean clock arrival at the registers, and `signoff`'s mean
   arrival leaves out the registers inside hardened blocks, where every
   register that captures a MAC input lies. Sign-off at the top therefore
-  reads -128.5 ps of hold at SS on 1,165 MAC inputs in `func`, while flat
+  reads -137.1 ps of hold at SS on 1,164 MAC inputs in `func`, while flat
   timing (`make check-flat-timing`, its "MAC inputs" lines), which reads the
-  partitions' netlists, gives them +62.4 ps at SS and +21.1 ps at FF. The
+  partitions' netlists, gives them +61.3 ps at SS and +19.4 ps at FF. The
   `func` item is listed with a `tool:` reason and flat timing stands in. The
   top's `port_buffers` item is listed the same way, since the partition
-  buffers every input behind its pin. In `shift` the same inputs read
-  -50.9 ps at FF on 610 of them.
-- The top's `core_clk` tree misses: 141.9 ps of skew among its registers and
-  across the hierarchy at SS, and its latest register at 598.4 ps, 3.4 ps
-  over 595 ps. The tree is balanced at the tree stage on placement
-  estimates. Balancing the leaves again on global-route parasitics and on
-  the routed database were both tried and dropped (runs/, Top clock balanced
-  on the routed tree).
-- The partition's latest `core_clk` register is 280.5 ps at SS, 5.5 ps over
-  its 275 ps share, since its statistics read gate became a root gate with a
-  tree of its own. Its SRAM read clocks now tap the ungated tree behind its
+  buffers every input behind its pin. In `shift` the MAC inputs of the two
+  inner partitions read -38.3 ps at FF in sign-off and -32.5 ps flat: their
+  receive muxes stand south of the partition row, and the tap wire down to
+  each takes as long as the branch to the core pin, so their receive
+  registers come 9 to 17 ps after the top's register mean at FF, where hold
+  needs them about 25 ps ahead (runs/, Shift window of the partition).
+- The top's `core_clk` tree misses its skew: 110.6 ps among its registers
+  and 139.0 ps across the hierarchy at SS; its latest register, 560.3 ps,
+  and 588.7 ps across the hierarchy, now meet 595 ps. The tree is balanced
+  at the tree stage on placement estimates. Balancing the leaves again on
+  global-route parasitics and on the routed database were both tried and
+  dropped (runs/, Top clock balanced on the routed tree).
+- The partition's latest `core_clk` register is 281.3 ps at SS, 6.3 ps over
+  its 275 ps share, on the statistics counters' branch, the deepest tree of
+  the partition. Its SRAM read clocks tap the ungated tree behind its
   balancing delay and lag the registers that launch into them by 5 to 19 ps
   at the tree stage, so the plan's early tap is not met there; hold repair
   covers those inputs.
-- Setup at SS misses by 39.1 ps on two scan paths of the top, from the
-  chain-start lockup latch of chain 3 into its first top flop's scan input,
-  a half-cycle path across 120 ps of wire buffers. Eight data pins of the top
-  exceed the 320 ps slew limit, worst 0.369 ns.
-- In shift the top now delivers the tester clock to each partition's receive
-  pin after its core pin, so flat timing misses hold by up to 81.4 ps at FF
-  on core flops into the receive synchronizers inside the partitions. The
-  partition's shift repair covers a core pin up to 120 ps late, not the
-  reverse.
-- The hand-off views of the partition are optimistic on register-fed inputs
-  driven with a slow slew (171.3 ps on `pkt_verdict_tag`) and on output hold
-  (43.2 ps), as the view timing check reports; flat timing stands in for
-  those paths.
+- Setup at SS misses by 122.7 ps on 19 paths from `xe_tready`, through two
+  hold buffers that the top's ECO puts on its net: the ECO times SS and FF
+  in one session, where it reads a hold miss on that input that sign-off
+  does not. Eleven `xe_tdata` outputs miss setup by up to 8.5 ps, and about
+  20 top paths in the lane merge miss hold by up to 38.3 ps at FF, after the
+  ECO routes every net again. Four data pins exceed the 320 ps slew limit
+  (worst 0.393 ns), and two chain-start latch clock pins reach 61.8 ps at TT
+  against 60 ps.
+- The partition's views hold no slew limit on their inputs, so the top's
+  checks do not see the edges that it delivers there: the `scan_in` nets
+  reach the partitions with edges of 1.18 ns. The views' single setup and
+  hold figure for each input is taken with a BUFx4 at the pin, so they are
+  optimistic on slowly driven inputs (161.2 ps on `pkt_verdict[0]` of
+  `u_port3` at SS), and their clock-to-output arcs come from the late paths,
+  so output hold reads optimistic (38.5 ps); flat timing stands in.
 - The top's ECO routes every signal net again, because routing only the
   changed nets stopped on a scan-enable pin without an access point
   (DRT-1231) and the retry left 378 violations (runs/, Release build).
@@ -192,8 +203,9 @@ goes to `build/`.
 `make handoff` writes the hand-off of each level to `build/handoff/<level>/`
 from its final stages, without a sign-off run, and then runs the view timing
 check. A file is remade only when the content of its inputs changes. On built
-stages it took 61 s for `ctb_port` and 267 s for `ctb_top` at four threads in
-the release build.
+stages its steps took 54 s for `ctb_port` and 278 s for `ctb_top` at four
+threads on the shift-window build (the top's views included), run one by one
+with the level's make targets, and 61 s and 267 s in the release build.
 
 | file | content |
 |---|---|
