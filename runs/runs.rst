@@ -389,3 +389,12 @@ fix.
      - 0 router violations, drc passes
      - 7,465 standard cells
      - Shift window of the partition
+   * - ctb_top shift-window build, third ECO (xe_tready left out of hold repair, latch clock buffers)
+     - sign-off (SIGNOFF FAIL; not kept)
+     - -70.8
+     - -997.9
+     - -5.8 in shift at SS on xe_tready; MAC inputs as listed
+     - 0
+     - 0 router violations
+     - -
+     - Shift window of the partition

@@ -172,6 +172,24 @@ partition pin nets brought. The figures of that build and its own checks:
 - hold-fixing area 3.94% at the top; idle power ratio 14.5% for the chip
   (3.569 / 24.570 mW); scan shift, floorplan and SLVT share pass.
 
+Third ECO, not kept
+-------------------
+
+A third ECO on the same routed database left ``xe_tready`` out of its hold
+repair and put a BUFx4 beside each chain-start latch's clock pin (504 hold
+buffers, 8 latch buffers). Its sign-off gave SIGNOFF FAIL: the latch clock
+pins met the 60 ps clock slew (the ``clocks`` item failed only on its pending
+row, which no longer failed), the 11 ``xe_tdata`` outputs met setup, and
+setup at SS read -70.8 ps on 101 endpoints in the lane merge
+(``port_active`` into the lane data); but ``xe_tready`` then missed hold in
+shift at SS by 5.8 ps, and 13 pins exceeded the slew limit (worst 0.486 ns,
+the same nets as before). Flat timing gave func hold +5.5 / +4.6 / -4.9 ps at
+SS / TT / FF and shift hold -11.9 / -29.0 / -40.5 ps. The misses moved
+between paths from one full reroute to the next rather than falling, so the
+scripts of the second ECO are the ones kept, and the figures of this record
+and of the README are the second ECO's. The latch clock buffer and a hold
+repair of ``xe_tready`` that keeps its setup are for the next build.
+
 Open
 ----
 
