@@ -335,8 +335,13 @@ if {[info exists eco_slew_margin]} {
 # Repair the setup misses that the first round's routing left, by sizing and buffering only
 # A gate copy that the repair placed on the shift-window top lay 146 ps of wire and cell from its driver, and sign-off read
 # -50.3 ps at SS through it (runs/, Clean sign-off build).
+# The repair aims beyond zero by a margin of each level: on the clean sign-off build the top's refine round left the paths
+# from u_frame_tracker.candidate_frame into the slot presence registers at 0 ps on its own extraction, and sign-off, on
+# its own extraction after the hold repair and routing that follow, read -17.8 ps at SS. The margins stand here rather
+# than in the levels' settings, which every stage of a level reads, so that a change of them reruns the ECO alone.
+set refine_setup_margin [dict get {ctb_port 0 ctb_top 25} $block]
 if {$eco_step eq "refine"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+  repair_timing -setup -setup_margin $refine_setup_margin -repair_tns 100 -skip_gate_cloning
 }
 
 # Free the hold buffers
