@@ -6,7 +6,6 @@ block=${BLOCK:?set BLOCK to ctb_port or ctb_top}
 stage=${SCAN_STAGE:-3_place}
 database=${SCAN_DB:-build/$block/$stage.odb}
 out=${SCAN_OUT:-build/checks/$block}
-limit=${SCAN_TIMEOUT:-1800}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=build/checks/models
 
@@ -22,9 +21,10 @@ for tool in openroad iverilog vvp timeout; do
 done
 [ -d "$kit" ] || fail "kit cell models not found in $kit"
 [ -f "$database" ] || fail "$database is missing"
+# Allow the top's simulation an hour, since it took 1,517 s alone and ran past 1,800 s beside other jobs
 case $block in
-  ctb_port) expected_chains=2 ;;
-  ctb_top) expected_chains=8 ;;
+  ctb_port) expected_chains=2 limit=${SCAN_TIMEOUT:-1800} ;;
+  ctb_top) expected_chains=8 limit=${SCAN_TIMEOUT:-3600} ;;
   *) fail "unknown block $block" ;;
 esac
 mkdir -p "$out" "$models"
