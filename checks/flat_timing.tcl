@@ -113,12 +113,23 @@ foreach {check side} {setup max hold min} {
 
 # Measure core_clk at every register of the top and of the partitions
 # Arrivals are taken midway between early and late with the derates removed, because insertion and skew are nominal figures.
+# Leave out the receive registers, which core_clk reaches through the test input of each receive clock mux (a tap of the
+# core trunk): OpenSTA passes core_clk through the mux although scan_mode holds its select at the receive clock.
 if {$mode eq "func"} {
   unset_timing_derate
   set by_level [dict create]
   set all_times {}
+  set receive_pins [dict create]
+  foreach pin [all_registers -clock [get_clocks rx_clk*] -edge_triggered -clock_pins] {
+    dict set receive_pins [get_full_name $pin] 1
+  }
+  set left_out 0
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set pin_name [get_full_name $pin]
+    if {[dict exists $receive_pins $pin_name]} {
+      incr left_out
+      continue
+    }
     set reference [get_property [get_cells -of_objects $pin] ref_name]
     if {![regexp {^(DFF|SDF)} $reference]} {
       continue
@@ -138,6 +149,7 @@ if {$mode eq "func"} {
   if {![llength $all_times]} {
     fail "core_clk reaches no register"
   }
+  puts [format "%s: %d receive registers reached by core_clk through the receive clock muxes left out" $label $left_out]
   foreach level [concat top $partitions] {
     if {![dict exists $by_level $level]} {
       fail "core_clk reaches no register of $level"
