@@ -98,9 +98,10 @@ if [ ! -x "$out/obj/ctb_power" ] || [ "$(cat "$out/obj/stamp" 2>/dev/null)" != "
 fi
 
 # Run the idle and workload tests on the netlists
+# Each run may take an hour, since the workload run passed 1,800 s beside a sign-off run of the top.
 for run in idle $full_run; do
   echo "power ratio: running +test=$run on the netlists"
-  timeout 1800 "$out/obj/ctb_power" +test=$run +period_ns=1.0 +saif="$out/$run.saif" > "$out/$run.log" 2>&1
+  timeout 3600 "$out/obj/ctb_power" +test=$run +period_ns=1.0 +saif="$out/$run.saif" > "$out/$run.log" 2>&1
   status=$?
   grep -E '^(FIGURE|test )' "$out/$run.log"
   [ $status -eq 0 ] || fail "+test=$run stopped with status $status, see $out/$run.log"
