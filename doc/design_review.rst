@@ -490,12 +490,14 @@ Bench runs are named by their ``+test`` argument.
      - Open. Buffers beside the slow partition inputs, tried in the ECO,
        moved the slow edges onto their own inputs (1.305 ns on
        ``scan_in[0]`` of ``u_port3``, which the view pin had hidden), and
-       were taken out. A slew limit on the view's input pins would let the
-       top's repair stages sharpen those edges. The output arcs are as the
-       view writer gives them; flat timing stands in for the boundary.
+       were taken out. An 80 ps limit on the view's inputs let the top's
+       repair sharpen every such edge, but the top rebuilt on those views
+       came out with 165.0 ps of ``core_clk`` skew, and the limit was
+       backed out until the top's tree is reworked. The output arcs are as
+       the view writer gives them; flat timing stands in for the boundary.
      - ``make check-view-timing`` on the shift-window build's hand-off: input
        setup up to 161.2 ps optimistic and output hold up to 38.5 ps at SS;
-       runs/, Shift window of the partition
+       runs/, Shift window of the partition and Partition view inputs
    * - F20
      - medium
      - The ECO frees the ``HB1xp67`` to ``HB4xp67`` delay cells for hold
@@ -505,8 +507,9 @@ Bench runs are named by their ``+test`` argument.
        320 ps slew limit on 9 pins and cost -163.3 ps of setup at SS.
      - The ECO keeps the delay cells barred through slew and setup repair
        and frees them for hold repair only.
-     - Open. The change has not been run to a result (runs/, Clean
-       sign-off build).
+     - Sign-off of release 1.1, where no data pin of the top is over the
+       slew limit and setup at SS misses by 11.5 ps on 21 presence-gate
+       enables instead of 163.3 ps (runs/, Release 1.1 build).
    * - O1
      - low
      - The top's tree script delayed the output gate copies, found by the

@@ -11,9 +11,11 @@ under ``u_portN``. The X-engine stream, ``core_clk`` and ``scan_clk`` are on
 the north edge, and the register port, the core reset and the other scan
 ports are on the west edge. The ports are listed in the Mridangam-CTB
 Interface, section Top ports. Every figure below names the run that made it.
-Release 1.0 is the clean sign-off build (record Clean sign-off build in
-runs/), made by one ``make signoff`` from a clean checkout. The shift-window
-build (record Shift window of the partition) came before it, the release
+Release 1.1 is the build of record Release 1.1 build in runs/, which ran the
+ECO rounds of ``make signoff`` again on the routed stages of release 1.0,
+the clean sign-off build (record Clean sign-off build), made by one
+``make signoff`` from a clean checkout. The shift-window build (record Shift
+window of the partition) came before those, the release
 build (record Release build) before that, and run B is the earlier top of
 the record Top rebuild on the faster partition.
 
@@ -155,8 +157,8 @@ registers. The block's insertion is at most 595 ps on ``core_clk`` and 350 ps
 on ``rx_clkN`` at every corner, counted from its ports to the latest
 register, with at most 100 ps of ``core_clk`` skew over both levels. The
 Liberty views carry each clock pin's latency. The table gives the arrivals of
-release 1.0, the clean sign-off build (``make check-clocks BLOCK=ctb_top`` on
-the routed levels, with the sign-off extraction).
+release 1.1 (``make check-clocks BLOCK=ctb_top`` on the routed levels, with
+the sign-off extraction).
 
 .. list-table::
    :header-rows: 1
@@ -167,24 +169,24 @@ the routed levels, with the sign-off extraction).
      - FF
      - limit
    * - ``core_clk`` at the partition pins (top's share)
-     - 285.5 to 290.0
-     - 175.9 to 179.3
+     - 268.4 to 282.3
+     - 158.0 to 171.1
      - 320
    * - ``core_clk``, top's registers, mean / latest
-     - 487.8 / 549.8
-     - 288.4 / 330.4
+     - 489.6 / 559.0
+     - 289.5 / 335.1
      - 595 latest
    * - ``core_clk``, registers of both levels, mean / latest
-     - 511.7 / 573.8
-     - 309.0 / 364.7
+     - 503.5 / 566.1
+     - 300.6 / 356.5
      - 595 latest
    * - ``core_clk`` skew among the top's registers
-     - 97.2
-     - 75.6
+     - 105.0
+     - 80.4
      - 80
    * - ``core_clk`` skew over both levels
-     - 121.2
-     - 109.9
+     - 112.2
+     - 101.8
      - 100
    * - ``rx_clkN`` at the partition pin (top's share)
      - 51.3 to 64.2
@@ -196,10 +198,9 @@ the routed levels, with the sign-off extraction).
      - 350 latest
 
 The ``rx_clkN`` figures add the partition's own latest receive register
-(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.0 meets the
+(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.1 meets the
 ``rx_clkN`` limits and the latest ``core_clk`` register, and misses the
-``core_clk`` skew limits at SS, and across the hierarchy at FF, as Known
-weaknesses explains.
+``core_clk`` skew limits at SS and FF, as Known weaknesses explains.
 
 Interfaces and port budgets
 ===========================
@@ -273,8 +274,8 @@ budgets on the tester clock.
 The MAC drives an AXI4-Stream of 256 bits without backpressure. Its outputs
 must reach the pins at most 0.90 ns after the ``rx_clkN`` edge and hold for at
 least 0 ns after it. Hold on these ports is thin, since flat timing of the
-shift-window build gives them +19.4 ps at FF (``make check-flat-timing``, its
-MAC inputs lines).
+release 1.1 gives them +69.8 ps at FF in ``func`` and +29.4 ps in ``shift``
+(``make check-flat-timing``, its MAC inputs lines).
 The packet format and the checks are in the Mridangam-CTB Interface, section
 MAC receive.
 
@@ -457,13 +458,13 @@ bumps is outside it.
    * - ``ctb_top``
      - 2%
      - 0.87%
-     - 0.83%
-     - release build sign-off
+     - 0.84%
+     - release 1.1 sign-off
    * - both added
      - 3%
-     - 1.69%
+     - 1.70%
      - 1.61%
-     - ``make check-ir-share``
+     - ``make check-ir-share`` on release 1.1
 
 The analysis takes 4 mW for each ``fakeram_256x128`` (64 mW for the bank
 row) and 1.5 mW for each ``fakeregfile_64x64`` (6 mW for each partition), as
@@ -489,7 +490,7 @@ project stands in for each.
    :widths: 22 43 35
 
    * - item
-     - what the command reads on release 1.0
+     - what the command reads on release 1.1
      - what stands in
    * - hold of the MAC inputs in ``func``
      - -26.9 ps at SS on 17, -35.7 ps at TT on 41 and -42.5 ps at FF on 151
@@ -507,24 +508,25 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. Release 1.0 (runs/, Clean sign-off build)
-gives SIGNOFF PASS for the partition and SIGNOFF FAIL at the top, where
-slack and electrical hold the open items. The README lists every target
+The block is not signed off. Release 1.1 (runs/, Release 1.1 build) gives
+SIGNOFF PASS for the partition, and at the top slack and electrical hold
+the open items. The README lists every target
 with its figure. The following weaknesses matter to you.
 
-- ``core_clk`` skew is 97.2 ps among the top's registers and 121.2 ps over
-  both levels at SS, against 80 ps and 100 ps; the latest register, 549.8 ps
-  at the top and 573.8 ps over both levels, meets 595 ps. At FF skew is
-  75.6 ps and 109.9 ps.
-- Setup at SS misses by 163.3 ps and 135.6 ps on two paths through
-  repeaters that the top's ECO built from the ``HB1xp67`` delay cell, and
-  by up to 17.8 ps on about 50 paths into the tracker's slot presence
-  registers. The nets of those repeaters give 9 data pins over the 320 ps
-  slew limit at SS, worst 0.575 ns.
-- In shift, sign-off finds no hold miss at any corner on release 1.0, MAC
-  inputs included.
-- The partition's timing views give their input pins no slew limit, and the
-  ``scan_in`` nets of the top reach the partitions with edges of 1.18 ns.
+- ``core_clk`` skew is 105.0 ps among the top's registers and 112.2 ps over
+  both levels at SS, against 80 ps and 100 ps; the latest register, 559.0 ps
+  at the top and 566.1 ps over both levels, meets 595 ps. At FF skew is
+  80.4 ps and 101.8 ps.
+- Setup at SS misses by 11.5 ps on 21 enables of the tracker's presence
+  gates, whose copies clock 158 ps before the launch register.
+- Flat timing misses hold by 2.9 ps at FF and 0.9 ps at TT, in both modes,
+  on the descriptor path from ``u_port1`` into ``gen_descriptor[1].frame``
+  at the top, which the top's sign-off reads as met against the
+  partition's view.
+- In shift, sign-off finds no hold miss at any corner, MAC inputs included.
+- The partition's timing views give their input pins no slew limit, and 12
+  partition inputs of the top see edges over 320 ps at SS, up to 1.47 ns on
+  ``scan_in[0]`` of ``u_port3``.
   The views are optimistic on register-fed inputs with a slow edge (161.2 ps
   on ``pkt_verdict[0]`` of ``u_port3`` at SS) and on output hold (38.5 ps)
   (``make check-view-timing``), so time the boundary flat where it matters.
@@ -631,7 +633,7 @@ Hand-off figures
 ================
 
 Each figure below names the check and the build that made it. Where a
-figure is not yet taken on release 1.0, the build it comes from is named.
+figure is not yet taken on release 1.1, the build it comes from is named.
 
 Hold-fixing area
 ----------------
@@ -656,14 +658,16 @@ at each corner (``make check-hold-area``, sign-off slack).
      - 8%
      - +8.3 ps at worst, in both modes
    * - ``ctb_top``
-     - 3,013 cells, 4.10% (scan shift 3.44%, SRAM pins 0.41%, other 0.25%)
+     - 3,060 cells, 4.16% (scan shift 3.45%, SRAM pins 0.42%, other 0.25%,
+       boundary 0.04%)
      - 10%
      - met on every top register; the MAC inputs read a miss in ``func``
        (see Items the sign-off command cannot judge)
 
-The figures are from release 1.0 (``make check-hold-area`` and the sign-off
-runs of the clean sign-off build). The partition's share rose from 4.23% in
-the shift-window build with its ECO rounds and the fourth shift repair.
+The figures are from release 1.1 (``make check-hold-area`` and the sign-off
+runs of its build); the partition is unchanged from release 1.0. The
+partition's share rose from 4.23% in the shift-window build with its ECO
+rounds and the fourth shift repair.
 
 Power
 -----
@@ -702,7 +706,7 @@ Clocks, SLVT and IR drop
 Insertion and skew per clock and level are in the table of section Clocks.
 The partition alone reads 233.9 ps mean, 283.8 ps latest and 77.7 ps of skew
 on ``core_clk`` and 184.5, 194.6 and 26.1 ps on ``rx_clk`` at SS on release
-1.0 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
+1.1 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
 is 8.8 ps over its 275 ps share of the insertion. No cell of either level is SLVT
 (``make check-vt``). The static IR drop per rail and level is in section
 Power.

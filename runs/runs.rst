@@ -425,3 +425,21 @@ fix.
      - 0 router violations, drc passes
      - 7,503.6 standard cells
      - Clean sign-off build
+   * - ctb_top release 1.1 build, ECO rounds again with the delay cells barred from slew and setup repair (12 threads)
+     - sign-off (see the record for the verdict)
+     - -11.5
+     - -70.1
+     - -42.5 at FF, MAC inputs only (``tool:``); met in shift
+     - 0
+     - 0 router violations, drc passes
+     - 7,508.8 standard cells
+     - Release 1.1 build
+   * - ctb_top rebuilt from floorplan on partition views with an 80 ps input edge limit (12 threads)
+     - sign-off (slack open, not kept)
+     - -52.5
+     - -2,930.0
+     - -42.1 at FF, MAC inputs only (``tool:``)
+     - 0
+     - -
+     - 7,572.5 standard cells
+     - Partition view inputs
