@@ -527,8 +527,8 @@ with its figure. The following weaknesses matter to you.
 - The partition's timing views give their input pins no slew limit, and 12
   partition inputs of the top see edges over 320 ps at SS, up to 1.47 ns on
   ``scan_in[0]`` of ``u_port3``.
-  The views are optimistic on register-fed inputs with a slow edge (161.2 ps
-  on ``pkt_verdict[0]`` of ``u_port3`` at SS) and on output hold (38.5 ps)
+  The views are optimistic on register-fed inputs with a slow edge (158.6 ps
+  on ``pkt_verdict_tag`` of ``u_port3`` at SS) and on output hold (38.7 ps)
   (``make check-view-timing``), so time the boundary flat where it matters.
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
@@ -685,20 +685,20 @@ the bench's activity (``make check-power-ratio`` on the routed netlists):
      - full load (mW)
      - ratio
    * - ``ctb_port``, each copy
-     - 0.477
-     - 2.435
+     - 0.489
+     - 2.499
      - 19.6%
    * - ``ctb_top``, own cells
-     - 1.659
-     - 14.834
-     - 11.2%
+     - 1.681
+     - 14.882
+     - 11.3%
    * - chip (four copies and the top)
-     - 3.569
-     - 24.570
-     - 14.5% (limit 15%)
+     - 3.637
+     - 24.876
+     - 14.6% (limit 15%)
 
-The figures are from the shift-window build; the partition's are unchanged
-from the release build to the stated digits.
+The figures are from release 1.1. The shift-window build gave 14.5% for the
+chip.
 
 Clocks, SLVT and IR drop
 ------------------------

@@ -54,6 +54,18 @@ checks passing::
     OPEN  slack        38 of 42 items passed, 213 s
             fail setup/func/SS: -0.011462 ns (at least 0), u_frame_tracker.candidate_frame[1]$_DFF_P_/QN to u_frame_tracker.gen_presence[3].u_presence_gate.clock_gate_copy1/ENA; 21 of 22382 endpoints miss, by 0.07012 ns in all
 
+With the pending file of the release commit, where the slew row is gone,
+the same layout gave (``signoff run signoff/ctb_top.toml --record``, run
+again in that checkout)::
+
+    OPEN  electrical   12 of 13 items passed, 1884 s
+    OPEN  slack        38 of 42 items passed, 1891 s
+    SIGNOFF OPEN ctb_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+and with ``--release``::
+
+    SIGNOFF FAIL ctb_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
 
@@ -130,9 +142,16 @@ Own checks
      - pass
      - VDD 0.824% + 0.872% = 1.696%, VSS 0.774% + 0.835% = 1.609%
    * - power ratio
-     - failed inside ``make signoff``
-     - the workload simulation passed its 1,800 s limit beside two sign-off
-       runs (status 124); the limit is now an hour
+     - pass, run again alone
+     - chip 14.6% (3.637 mW idle, 24.876 mW at full load), partition 19.6%,
+       top 11.3%, every pin annotated; inside ``make signoff`` the workload
+       simulation had passed its 1,800 s limit beside two sign-off runs
+       (status 124), and the limit is now an hour
+   * - view timing (after ``make handoff``)
+     - open
+     - input setup up to 158.6 ps optimistic and input hold up to 101.9 ps
+       pessimistic at SS (``u_port3/pkt_verdict_tag``), output hold up to
+       38.7 ps optimistic, output setup within 7.1 ps
 
 The flat timing check had counted the partitions' receive registers as
 core_clk registers, since the test input of each receive clock mux is a tap

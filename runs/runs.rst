@@ -426,7 +426,7 @@ fix.
      - 7,503.6 standard cells
      - Clean sign-off build
    * - ctb_top release 1.1 build, ECO rounds again with the delay cells barred from slew and setup repair (12 threads)
-     - sign-off (see the record for the verdict)
+     - sign-off (SIGNOFF OPEN, 27 checks pass; slack and electrical open)
      - -11.5
      - -70.1
      - -42.5 at FF, MAC inputs only (``tool:``); met in shift

@@ -11,31 +11,29 @@ edge of the top level `ctb_top`.
 
 ![ctb_top routed](runs/ctb_top_route.png)
 
-The picture shows the routed `ctb_top` of release 1.0: the four partitions
+The picture shows the routed `ctb_top` of release 1.1: the four partitions
 in a row along the south edge, the bank row of sixteen SRAMs above them, the
 frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the ECO, from the clean sign-off build (runs/,
-Clean sign-off build).
+(`reports/6_final.png`) after the ECO (runs/, Release 1.1 build).
 
-**Release 1.0, not signed off.** Release 1.0 is commit 3eca14c. Its figures
-come from one `make -j2 signoff SIGNOFF_ARGS=--record` from a clean checkout
-at that commit (runs/, Clean sign-off build), and from the runs named in the
-last column of the table. The partition `ctb_port` gives SIGNOFF PASS (28
-checks, drc and lvs included), and 29 checks with `--release`. The top
-`ctb_top` gives SIGNOFF FAIL with 26 checks passing (drc, lvs, levels,
-gatesim, equiv and mutants among them). `slack` fails on setup at SS
-(-163.3 ps, behind repeaters that the ECO built from a delay cell) and on
-the MAC inputs' hold (a `tool:` item), `electrical` is open on the slew of
-the same repeaters' nets and on the `tool:` item `port_buffers`, and four
-rows of `signoff/pending` that no longer fail (shift hold, output setup and
-the latch clock slew) made `slack` and `clocks` fail until they were
-removed. `signoff run signoff/ctb_top.toml --release` gives SIGNOFF FAIL with 27 checks
-passing (`record` among them).
-Every miss is listed in `signoff/pending` with its figure and cause, and the
-table gives each target's state. The commits after 3eca14c add a bench case
-(review row O2), the documents of the release and a fix of the ECO's
-repeaters that has not been run yet, so `make signoff` at a later commit does not give these figures.
+**Release 1.1, not signed off.** Release 1.1 is the commit that brings this
+README. Its figures come from `make -j2 signoff SIGNOFF_ARGS=--record` at
+the same flow files (runs/, Release 1.1 build), which ran the ECO rounds of
+both levels again on the routed stages of release 1.0's clean build, and
+from the runs named in the last column of the table. The partition
+`ctb_port` gives SIGNOFF PASS (28 checks, drc and lvs included). The top
+`ctb_top` gives SIGNOFF OPEN with 27 checks passing, where only items of
+`signoff/pending` fail. Setup at SS misses by 11.5 ps on 21 enables of
+the tracker's presence gates, the MAC inputs' hold and `port_buffers` are
+`tool:` items, and every other check passes, drc, lvs, gatesim, equiv and
+mutants among them. With `--release`, the top gives SIGNOFF FAIL with 28
+checks passing (`record` among them), failing on the same open items, as
+that mode allows none. Release 1.0
+(commit 3eca14c) missed setup by 163.3 ps behind repeaters that its ECO built
+from a delay cell; release 1.1 bars those cells from the ECO's slew and setup
+repair. Every miss is listed in `signoff/pending` with its figure and cause,
+and the table gives each target's state.
 
 **RTL.** The RTL was frozen at commit 1f63b97. Each later change names its
 reason in its commit: root clock gates in every unit (the idle power ratio,
@@ -57,23 +55,23 @@ group of the read return (top setup, -104.1 ps at SS).
 | mutants caught | 85%, 70% in control | ctb_port 93.3% / 90.0%; ctb_top 90% / 85% | sign-off runs |
 | die area (goal) | ctb_port 8,700 um2, ctb_top 127,500 um2 | 8,510 um2 and 124,750 um2, fixed in the settings | sign-off runs |
 | cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized | partition sign-off |
-| cells, whole chip (planned about 94,000 placed) | - | 94,838 in the shift-window build; not counted on release 1.0 | shift-window build |
+| cells, whole chip (planned about 94,000 placed) | - | 94,838 in the shift-window build; not counted on releases 1.0 and 1.1 | shift-window build |
 | cells, top's own logic (planned about 39,700) | sign-off size check | 37,522 synthesized (size check passes) | top sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top -163.3 ps at SS on 52 endpoints, the worst two behind HB1xp67 repeaters of the ECO's slew repair, the rest up to -17.8 ps into the slot presence registers: **missed** | sign-off runs |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top -11.5 ps at SS on 21 enables of the tracker's presence gates: **missed** | sign-off runs |
 | hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -42.5 ps at FF on 151 (a `tool:` item, see Known weaknesses) | sign-off runs, `make check-flat-timing` |
-| flat timing across the hierarchy | >= 0 | func: setup -163.3 ps at SS (the same repeater path), hold met at every corner (MAC inputs +69.7 ps at FF); shift: hold -2.6 ps at FF on two crossings into `u_release_sync` of `u_port1`, MAC inputs +13.8 ps at FF: **missed** | `make check-flat-timing` |
-| clock-pin slew at TT | 60 ps | both levels met (the sign-off `clocks` check fails only on the stale pending row of the latch clock slew) | sign-off runs |
+| flat timing across the hierarchy | >= 0 | func: setup -11.5 ps at SS (the presence gate path); hold -2.9 ps at FF and -0.9 ps at TT in both modes on the descriptor path from `u_port1` into `gen_descriptor[1].frame`; MAC inputs +69.8 ps at FF in func and +29.4 ps in shift: **missed** | `make check-flat-timing` |
+| clock-pin slew at TT | 60 ps | both levels met | sign-off runs |
 | rx_clk insertion and skew | 350 ps, 80 ps | top share 51.3 to 64.2 ps, partition 194.6 ps latest at SS (258.8 ps in all); partition skew 26.1 ps | `make check-clocks` |
-| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 487.8 / 549.8 ps; across the hierarchy 511.7 / 573.8 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
-| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 97.2 ps; across the hierarchy 121.2 ps at SS (75.6 and 109.9 ps at FF): **missed** | `make check-clocks` |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 4.10% | `make check-hold-area` |
+| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 489.6 / 559.0 ps; across the hierarchy 503.5 / 566.1 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
+| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 105.0 ps at SS and 80.4 ps at FF; across the hierarchy 112.2 ps at SS and 101.8 ps at FF (flat timing over 30,287 registers: 105.0 / 95.7 / 97.0 ps at SS / TT / FF): **missed** | `make check-clocks`, `make check-flat-timing` |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 4.16% | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
-| data-pin slew | 320 ps | ctb_port met; ctb_top 9 pins at SS up to 0.575 ns, on the nets of the ECO's HB1xp67 repeaters: **missed** | sign-off runs |
-| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.69% and 1.61% | sign-off runs, `make check-ir-share` (shift-window build; not yet taken on release 1.0) |
-| idle to full-load standard-cell power at TT | <= 15% | 14.5% for the chip (3.569 mW idle, 24.570 mW at full load; partition 19.6%, top 11.2%); 14.2% in the release build | `make check-power-ratio` (shift-window build; not yet taken on release 1.0) |
-| SLVT share of cells | <= 25% | 0% (91.7% RVT, 8.3% LVT of 139,061 cells) | `make check-vt` |
-| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation timed out at 1,800 s inside `make signoff` under load and passed alone in 1,517 s | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | output setup within 6.6 ps; inputs driven with slow edges up to 161.2 ps optimistic on setup and output hold up to 38.5 ps optimistic at SS: **missed** | `make check-view-timing` (shift-window build; not yet taken on release 1.0) |
+| data-pin slew | 320 ps | both levels met; the partitions' view pins carry no limit, and edges of up to 1.47 ns reach them (see Known weaknesses) | sign-off runs |
+| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.84% VSS; added 1.70% and 1.61% | sign-off runs, `make check-ir-share` |
+| idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.637 mW idle, 24.876 mW at full load; partition 19.6%, top 11.3%), every pin annotated from the bench | `make check-power-ratio` on release 1.1 |
+| SLVT share of cells | <= 25% | 0% (91.6% RVT, 8.4% LVT of 139,105 cells) | `make check-vt` |
+| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,387 s beside sign-off runs, within its one-hour limit | `make check-scan` |
+| hand-off views against flat timing | 25 ps on boundary paths | output setup within 7.1 ps; inputs driven with slow edges up to 158.6 ps optimistic on setup and output hold up to 38.7 ps optimistic at SS: **missed** | `make check-view-timing` on release 1.1 |
 
 ## Verification
 
@@ -109,39 +107,51 @@ check only as an open item of `signoff/pending`.
   register that captures a MAC input lies. Sign-off at the top therefore
   reads the top's own insertion to each partition's `rx_clk` pin as a hold
   miss: -26.9 ps at SS on 17 MAC inputs and -42.5 ps at FF on 151 in
-  `func` on release 1.0 (-137.1 ps at SS on 1,164 in the shift-window
+  `func` on release 1.1 (-137.1 ps at SS on 1,164 in the shift-window
   build). The item is listed with a `tool:` reason and flat timing
   (`make check-flat-timing`, its "MAC inputs" lines), which reads the
   partitions' netlists, stands in. The top's `port_buffers` item is listed
   the same way, since the partition buffers every input behind its pin. In
   `shift` no MAC input misses hold in sign-off any more.
-- The top's `core_clk` tree misses its skew: 97.2 ps among its registers
-  and 121.2 ps across the hierarchy at SS (75.6 ps and 109.9 ps at FF); its
-  latest register, 549.8 ps, and 573.8 ps across the hierarchy, meet
-  595 ps. The tree is balanced at the tree stage on placement estimates.
-  Balancing the leaves again on global-route parasitics and on the routed
-  database were both tried and dropped (runs/, Top clock balanced on the
-  routed tree).
+- The top's `core_clk` tree misses its skew: 105.0 ps among its registers
+  and 112.2 ps across the hierarchy at SS (80.4 ps and 101.8 ps at FF); its
+  latest register, 559.0 ps, and 566.1 ps across the hierarchy, meet
+  595 ps. The tree is balanced at the tree stage on placement estimates, and
+  the ECO's first round routes the clock nets again with every other signal
+  net, which moved the partitions' `core_clk` pins by up to 20 ps against
+  release 1.0. Balancing the leaves again on global-route parasitics and on
+  the routed database were both tried and dropped (runs/, Top clock
+  balanced on the routed tree), and a top rebuilt from its floorplan with
+  unchanged tree scripts came out at 165.0 ps (runs/, Partition view
+  inputs), so the tree has little margin against a change of placement.
 - The partition's latest `core_clk` register is 283.8 ps at SS, 8.8 ps over
   its 275 ps share, on the statistics counters' branch, the deepest tree of
   the partition. Its SRAM read clocks tap the ungated tree behind its
   balancing delay and come 10 to 24 ps after the register mean at SS on the
   routed partition, so the plan's early tap is not met there; hold repair covers
   those inputs.
-- Setup at SS misses by 163.3 ps on release 1.0. The ECO's second slew
-  repair built four repeaters from the `HB1xp67` delay cell, which the ECO
-  frees for hold repair, and their edges of up to 0.548 ns give the two
-  worst paths (-163.3 and -135.6 ps) and 9 data pins over the 320 ps slew
-  limit. About 50 paths into the tracker's slot presence registers miss by
-  up to 17.8 ps. The ECO now bars the delay cells until hold repair, which
-  has not been run yet (review row F20).
+- Setup at SS misses by 11.5 ps on 21 enables of the tracker's presence
+  gates. Each enable is formed from the verdict logic, and each gate copy
+  clocks 158 ps before the launch register, so the path has less than a
+  cycle. Opening each presence gate for every judged descriptor aimed at
+  its slot would take the verdict logic off the enable; that RTL change
+  has not been built. Release 1.0 missed by 163.3 ps behind repeaters built
+  from a delay cell, which the ECO now bars from slew and setup repair
+  (review row F20).
+- Flat timing misses hold by 2.9 ps at FF and 0.9 ps at TT on the
+  descriptor path from `u_port1` into the top's `gen_descriptor[1].frame`.
+  The top's sign-off, timed against the partition's view, finds the path
+  met, since the view's clock-to-output arcs come from the late paths.
 - The partition's views hold no slew limit on their inputs, so the top's
-  checks do not see the edges that it delivers there: the `scan_in` nets
-  reach the partitions with edges of 1.18 ns. The views' single setup and
+  checks do not see the edges that it delivers there: 12 partition inputs
+  are over 320 ps at SS, up to 1.47 ns on `scan_in[0]` of `u_port3`. An
+  80 ps limit in the views was tried; every input then met it, but the
+  rebuilt top's tree came out worse, and the limit was backed out until the
+  tree is reworked (runs/, Partition view inputs). The views' single setup and
   hold figure for each input is taken with a BUFx4 at the pin, so they are
-  optimistic on slowly driven inputs (161.2 ps on `pkt_verdict[0]` of
+  optimistic on slowly driven inputs (158.6 ps on `pkt_verdict_tag` of
   `u_port3` at SS), and their clock-to-output arcs come from the late paths,
-  so output hold reads optimistic (38.5 ps); flat timing stands in.
+  so output hold reads optimistic (38.7 ps); flat timing stands in.
 - The first ECO round at the top routes every signal net again, because
   routing only the changed nets stopped on a scan-enable pin without an
   access point (DRT-1231) and the retry left 378 violations (runs/, Release
@@ -195,7 +205,9 @@ partition runs at 8 threads and the top at 12, pinned in the Makefile,
 since placement and routing repeat exactly only at a fixed thread count.
 Release 1.0 took about 4.5 hours from a clean checkout up to the own checks,
 most of it in the top's routing, ECO rounds and DRC (runs/, Clean sign-off
-build). It runs outside CI.
+build). The ECO rounds and sign-off of release 1.1 on those routed stages
+took 2.4 hours, and the own checks 2 hours more beside other jobs. It runs
+outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
 
@@ -204,10 +216,11 @@ goes to `build/`.
 `make handoff` writes the hand-off of each level to `build/handoff/<level>/`
 from its final stages, without a sign-off run, and then runs the view timing
 check. A file is remade only when the content of its inputs changes. On the
-built stages of release 1.0 it took 540 s for `ctb_port` and 638 s for
-`ctb_top` (the top's views included), on a machine loaded with the own
-checks and a sign-off run; the shift-window build took 54 s and 278 s at
-four threads on an idle machine.
+built stages of release 1.1 it took 311 s for `ctb_port` and 2,162 s for
+`ctb_top` (the top's views included), on a machine loaded with two sign-off
+runs, CI and the power simulations; release 1.0 took 540 s and 638 s beside
+one sign-off run, and the shift-window build 54 s and 278 s at four threads
+on an idle machine.
 
 | file | content |
 |---|---|
