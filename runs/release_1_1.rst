@@ -44,7 +44,11 @@ hold buffers), but with the delay cells barred its repeaters are buffers.
 Sign-off
 --------
 
-The partition gave SIGNOFF PASS with 28 checks, as for release 1.0. The
+The partition gave SIGNOFF PASS with 28 checks, as for release 1.0, and
+SIGNOFF PASS with 29 checks with ``--release``. A first ``--release`` run
+beside two sign-off runs of the top and CI ended in ERROR on its routing
+check, whose OpenROAD session was killed when the machine ran out of
+memory; it passed when run again. The
 top's run inside ``make signoff`` read the pending file of commit 1aa12a5,
 whose slew row no longer matched anything, so it gave SIGNOFF FAIL with 27
 checks passing::
@@ -150,8 +154,9 @@ Own checks
    * - view timing (after ``make handoff``)
      - open
      - input setup up to 158.6 ps optimistic and input hold up to 101.9 ps
-       pessimistic at SS (``u_port3/pkt_verdict_tag``), output hold up to
-       38.7 ps optimistic, output setup within 7.1 ps
+       pessimistic at SS (``u_port3/pkt_verdict_tag``, 103.1 ps and 58.9 ps
+       at FF), output hold up to 38.7 ps optimistic at SS and within 25 ps
+       at FF, output setup within 7.1 ps
 
 The flat timing check had counted the partitions' receive registers as
 core_clk registers, since the test input of each receive clock mux is a tap

@@ -22,7 +22,8 @@ README. Its figures come from `make -j2 signoff SIGNOFF_ARGS=--record` at
 the same flow files (runs/, Release 1.1 build), which ran the ECO rounds of
 both levels again on the routed stages of release 1.0's clean build, and
 from the runs named in the last column of the table. The partition
-`ctb_port` gives SIGNOFF PASS (28 checks, drc and lvs included). The top
+`ctb_port` gives SIGNOFF PASS (28 checks, drc and lvs included, and 29
+with `--release`). The top
 `ctb_top` gives SIGNOFF OPEN with 27 checks passing, where only items of
 `signoff/pending` fail. Setup at SS misses by 11.5 ps on 21 enables of
 the tracker's presence gates, the MAC inputs' hold and `port_buffers` are
