@@ -408,7 +408,11 @@ module frame_tracker
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_presence
     assign opening[s] = (open_now && (target_slot == s)) || (auto_open && (base_slot == s));
-    assign presence_enable[s] = opening[s] || (write_now && (write_slot == s));
+    // open on every judged descriptor aimed at the slot, a superset of the map's writes, so the verdict
+    // logic stays off the gate's enable path
+    assign presence_enable[s] = (judge && (target_slot == s))
+                             || (cancel_now && (head_slot[turn_port] == s))
+                             || (auto_open && (base_slot == s));
 
     ctb_clock_gate u_presence_gate (
       .clk         (timing_clk),
