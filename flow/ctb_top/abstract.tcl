@@ -54,7 +54,7 @@ if {$stage_number >= 3} {
 write_insertion_record $build/${design}_$corner.insertion
 
 # Write the timing view of this corner, and the LEF once
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+write_view $design $corner $build/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }

@@ -36,3 +36,23 @@ proc write_insertion_record {path} {
   }
   close $channel
 }
+
+# Write the Liberty view of one corner with an edge limit at every data input
+# The view holds one setup and one hold figure for each input, taken with a BUFx4 at the pin. Without a limit the top
+# delivered edges of up to 1.47 ns there (scan_in of u_port3 at SS, runs/, Partition view inputs), which neither its
+# repair nor sign-off saw, and the view's figures then read up to 161 ps optimistic. The clock pins keep the clock limits.
+proc write_view {design corner path {input_slew_ps 80}} {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set limited [regsub -all {(\n(\s*)direction : input;\n)(?!\s*clock : true;)} $text \
+    "\\1\\2max_transition : $input_slew_ps;\n" text]
+  if {!$limited} {
+    error "no data input found in $path"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "wrote $path with $limited input groups limited to $input_slew_ps ps"
+}

@@ -17,8 +17,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_view
 
 # Write the Liberty view of this corner, and the abstract once
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
-puts "wrote $build/${design}_$corner.lib"
+write_view $design $corner $build/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
   puts "wrote $build/$design.lef"
