@@ -148,8 +148,10 @@ proc legalize_new {masters_before} {
 # top was built against, stay as they are. The top's first round routes every signal net again: routing only the nets whose pins changed stopped there on a scan-enable
 # pin without an access point (DRT-1231) on a net that was not touched, and after its wires were destroyed the router left
 # 378 violations. With every signal wire destroyed the router computes pin access as on a fresh layout, as the routing
-# stage does. The second round changes few nets and keeps every other wire, so that its repairs hold on the wires they
-# were timed on. Routing runs again while violations are left.
+# stage does, but the clock nets whose pins stayed keep their wires: routed again, they moved the partition pins 20 ps
+# later and the balance of the top's registers with them (runs/, Top clock flavors). The second round changes few nets
+# and keeps every other wire, so that its repairs hold on the wires they were timed on. Routing runs again while
+# violations are left.
 proc reroute_changed {pins_before label every_net} {
   global route_adjustments reports vt_list fill_cells
   set changed 0
@@ -163,7 +165,7 @@ proc reroute_changed {pins_before label every_net} {
     set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $current $name]}]
     incr changed $moved
     set wire [$net getWire]
-    if {$wire ne "NULL" && ($every_net || $moved)} {
+    if {$wire ne "NULL" && (($every_net && [$net getSigType] ne "CLOCK") || $moved)} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
@@ -295,6 +297,14 @@ proc buffer_latch_clocks {cell} {
 
 source flow/lib/clock_procs.tcl
 source flow/lib/clock_balance.tcl
+source flow/lib/clock_flavors.tcl
+
+# Balance the top's registers on this round's extraction, ahead of every other edit
+# The first round may take delay cells out, since it routes every net again. The second changes flavors only, which keeps
+# the wires that the balance was measured on.
+if {$block eq "ctb_top"} {
+  balance_clock_flavors core_clk [lindex $corners 0] [expr {$eco_step eq "repair" ? 1 : 3}] [expr {$eco_step eq "repair"}]
+}
 set pins_before [net_pins]
 set masters_before [placed_masters]
 remove_fillers
@@ -342,6 +352,14 @@ if {[info exists eco_slew_margin]} {
 set refine_setup_margin [dict get {ctb_port 0 ctb_top 25} $block]
 if {$eco_step eq "refine"} {
   repair_timing -setup -setup_margin $refine_setup_margin -repair_tns 100 -skip_gate_cloning
+}
+
+# Take the partitions' clock-to-output arcs early in the top's hold repair
+# The partition view holds the late arc of each output only. Flat timing of the release 1.1 build read the top's boundary
+# holds up to 38.7 ps short of the view's at SS, 2,551 of 2,696 output paths by more than 25 ps (runs/, Release 1.1
+# build). At 0.85 the arcs lose about 30 ps more at SS and 20 ps at FF, which the repair then leaves on those paths.
+if {$block eq "ctb_top"} {
+  set_timing_derate -early 0.85 -cell_delay [get_lib_cells */ctb_port]
 }
 
 # Free the hold buffers
