@@ -33,10 +33,10 @@ proc tree_output {inst} {
 # one, shallow cells first. Both flavors share one layout of pins, so no wire moves and the extracted parasitics stay
 # valid. With remove_delays, a delay cell that the tree stage put ahead of a branch is taken out where the branch comes
 # later than that cell's delay, and a leaf that is still more than 35 ps early gets one ahead of it; their nets
-# are routed again in the round that follows. Cells above a partition pin, a
-# bank, a receive mux or a kept cell are left alone, so the partition pins and the tester clock keep their aim.
+# are routed again in the round that follows. Cells above a partition pin, a receive mux or a kept cell are left
+# alone, so that the partition pins and the tester clock keep their aim.
 proc balance_clock_flavors {clock corner passes remove_delays} {
-  global partition_build
+  global partition_build partition_master
   set block_db [ord::get_db_block]
   set speed_up 0.21
   set slow_down 0.27
@@ -72,7 +72,6 @@ proc balance_clock_flavors {clock corner passes remove_delays} {
     set counts [dict create]
     set parents [dict create]
     set depths [dict create]
-    set register_insts [dict create]
     set leaves [dict create]
     set total 0.0
     set earliest ""
@@ -83,7 +82,6 @@ proc balance_clock_flavors {clock corner passes remove_delays} {
       set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
       set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
       set iterm [sta::sta_to_db_pin $pin]
-      dict set register_insts [$iterm getInst] 1
       set chain {}
       set inst [net_driver [$iterm getNet]]
       if {$inst ne ""} {
@@ -121,18 +119,16 @@ proc balance_clock_flavors {clock corner passes remove_delays} {
     puts [format "clock balance pass %d at %s: %d top registers %.1f to %.1f ps, mean %.1f ps; target %.1f ps with %d partitions" \
       $pass $corner $register_count $earliest $latest [expr {$total / $register_count}] $target $partitions]
 
-    # Keep the cells above anything that is not a register of the top
+    # Keep the cells above a partition pin, a receive mux or a kept cell
+    # The banks and the tree builder's load cells move with the registers around them.
     set kept [dict create]
     dict for {cell count} $counts {
       if {[$cell isDoNotTouch]} {
         dict set kept $cell 1
       }
       foreach load [[[tree_output $cell] getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set inst [$load getInst]
-        if {![dict exists $counts $inst] && ![dict exists $register_insts $inst]} {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ([$master getName] eq $partition_master || [string match AO22* [$master getName]])} {
           dict set kept $cell 1
         }
       }
