@@ -22,8 +22,9 @@ endif
 FLOW_SDC = $(call flow_setting,sdc_func) $(call flow_setting,sdc_shift)
 FLOW_BLOCK_TCL = $(wildcard flow/$(BLOCK)/*.tcl)
 FLOW_PLACE_TCL = $(filter-out flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/root_gates.tcl,$(FLOW_BLOCK_TCL))
-# The top's tree script also sources the balance procedures
+# The top's tree script also sources the balance procedures, and only the top's ECO balances by cell flavor
 FLOW_CTS_TCL = $(if $(filter ctb_top,$(BLOCK)),flow/lib/clock_balance.tcl)
+FLOW_ECO_TCL = $(if $(filter ctb_top,$(BLOCK)),flow/lib/clock_flavors.tcl)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make follows content, not dates
 define flow_stamp
@@ -151,7 +152,7 @@ ECO_FILES = 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.spef 6_final.
 eco: $(ECO_BUILD)/6_final.odb
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_procs.tcl flow/lib/clock_balance.tcl flow/lib/clock_flavors.tcl flow/lib/finish.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
+	$(call flow_stamp,$(FLOW_BUILD)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_procs.tcl flow/lib/clock_balance.tcl $(FLOW_ECO_TCL) flow/lib/finish.tcl $(FLOW_BLOCK_TCL) $(FLOW_SDC))
 
 $(ECO_BUILD)/6_final.odb: $(FLOW_STAMPS)/eco.sha
 	@mkdir -p $(ECO_BUILD) && echo "delaying the tester clock and repairing hold on the routed $(BLOCK)"

@@ -25,6 +25,48 @@ proc tree_output {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
+# Move a tree cell's registers towards a target, and return the estimated change at the cell, in ps
+# A late cell of the regular flavor takes the low-threshold one, an early cell of the low threshold the regular one, each
+# where the step brings its registers closer. With remove_delays, a late delay cell of the tree stage is taken out instead.
+proc move_clock_cell {cell offset clock key remove_delays} {
+  set cell_name [$cell getName]
+  set output_pin [[tree_output $cell] getMTerm]
+  set input_pin [[tree_input $cell] getMTerm]
+  set delay [expr {[arrival_at $cell_name/[$output_pin getName] $clock $key] - [arrival_at $cell_name/[$input_pin getName] $clock $key]}]
+
+  # Take out a late branch's delay cell
+  if {$remove_delays && [string match clock_delay_* $cell_name] && $offset > 0.6 * $delay} {
+    set input_net [[tree_input $cell] getNet]
+    set output_net [[tree_output $cell] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    foreach iterm [$cell getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    dict incr ::clock_moves removed
+    return [expr {-$delay}]
+  }
+
+  # Change the flavor
+  set other [other_flavor [[$cell getMaster] getName]]
+  if {$other eq ""} {
+    return 0.0
+  }
+  set step [expr {[string match *_R [[$cell getMaster] getName]] ? -0.21 * $delay : 0.27 * $delay}]
+  if {($step < 0 && $offset > -0.6 * $step) || ($step > 0 && $offset < -0.6 * $step)} {
+    $cell swapMaster [[ord::get_db] findMaster $other]
+    dict incr ::clock_moves [expr {$step < 0 ? "faster" : "slower"}]
+    return $step
+  }
+  return 0.0
+}
+
 # Balance the top's registers on the extracted tree
 # The tree stage balances on placement estimates, and routing moved whole branches by 40 to 90 ps (runs/, Top clock
 # flavors). Each pass walks from every register up to the root and aims the registers below each tree cell at the mean
@@ -38,8 +80,6 @@ proc tree_output {inst} {
 proc balance_clock_flavors {clock corner passes remove_delays} {
   global partition_build partition_master
   set block_db [ord::get_db_block]
-  set speed_up 0.21
-  set slow_down 0.27
   set pad_cell BUFx2_ASAP7_75t_R
   set pad_window 35.0
   set ::clock_flavor_pads 0
@@ -108,9 +148,11 @@ proc balance_clock_flavors {clock corner passes remove_delays} {
     # Aim at the mean of the hierarchy
     set partition_sum 0.0
     set partitions 0
+    set pin_arrivals [dict create]
     foreach inst [$block_db getInsts] {
       if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL"} {
         set pin_arrival [arrival_at [$inst getName]/$clock $clock $key]
+        dict set pin_arrivals $inst $pin_arrival
         set partition_sum [expr {$partition_sum + ($pin_arrival + $partition_mean) * $partition_count}]
         incr partitions
       }
@@ -142,10 +184,7 @@ proc balance_clock_flavors {clock corner passes remove_delays} {
 
     # Move each cell's registers towards the target, shallow cells first
     set shifts [dict create]
-    set faster 0
-    set slower 0
-    set removed 0
-    set padded 0
+    set ::clock_moves [dict create faster 0 slower 0 removed 0 padded 0]
     set order [lsort -integer -index 1 [lmap cell [dict keys $counts] {list $cell [dict get $depths $cell]}]]
     foreach entry $order {
       set cell [lindex $entry 0]
@@ -161,49 +200,59 @@ proc balance_clock_flavors {clock corner passes remove_delays} {
         }
       }
       set offset [expr {[dict get $sums $cell] / [dict get $counts $cell] + $above - $target}]
-      set cell_name [$cell getName]
-      set output_pin [[tree_output $cell] getMTerm]
-      set input_pin [[tree_input $cell] getMTerm]
-      set delay [expr {[arrival_at $cell_name/[$output_pin getName] $clock $key] - [arrival_at $cell_name/[$input_pin getName] $clock $key]}]
-
-      # Take out a late branch's delay cell
-      if {$remove_delays && [string match clock_delay_* $cell_name] && $offset > 0.6 * $delay} {
-        set input_net [[tree_input $cell] getNet]
-        set output_net [[tree_output $cell] getNet]
-        foreach load [$output_net getITerms] {
-          if {[$load isInputSignal]} {
-            $load disconnect
-            $load connect $input_net
-          }
-        }
-        foreach iterm [$cell getITerms] {
-          $iterm disconnect
-        }
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $output_net
-        dict set shifts $cell [expr {-$delay}]
-        incr removed
-        continue
-      }
-
-      # Change the flavor where the step brings the registers closer to the target
-      set other [other_flavor [[$cell getMaster] getName]]
-      if {$other ne ""} {
-        set step [expr {[string match *_R [[$cell getMaster] getName]] ? -$speed_up * $delay : $slow_down * $delay}]
-        if {($step < 0 && $offset > -0.6 * $step) || ($step > 0 && $offset < -0.6 * $step)} {
-          $cell swapMaster [[ord::get_db] findMaster $other]
-          dict set shifts $cell $step
-          set offset [expr {$offset + $step}]
-          incr [expr {$step < 0 ? "faster" : "slower"}]
-        }
+      set step [move_clock_cell $cell $offset $clock $key $remove_delays]
+      if {$step != 0.0} {
+        dict set shifts $cell $step
+        set offset [expr {$offset + $step}]
       }
 
       # Put a delay cell ahead of a leaf that the slower flavor left early
       if {$remove_delays && [dict exists $leaves $cell] && $offset < -$pad_window} {
         buffer_ahead [tree_input $cell] $pad_cell clock_flavor_pad_[incr ::clock_flavor_pads]
-        incr padded
+        dict incr ::clock_moves padded
       }
     }
+
+    # Bring the partition pins together by the cells that each drives alone
+    # The routed trunk put one pair of pins 30 ps after the other on the release 1.1 top, which the partitions' own
+    # spread of 78 ps cannot take within 100 ps across the hierarchy. The cells above the tester clock taps stay.
+    set owners [dict create]
+    set clock_pins [lmap partition [dict keys $pin_arrivals] {$partition findITerm $clock}]
+    foreach inst [$block_db getInsts] {
+      if {[string match AO22* [[$inst getMaster] getName]]} {
+        lappend clock_pins {*}[lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      }
+    }
+    foreach pin $clock_pins {
+      set net [$pin getNet]
+      set inst [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+      while {$inst ne "" && [tree_input $inst] ne ""} {
+        dict lappend owners $inst [$pin getInst]
+        set inst [net_driver [[tree_input $inst] getNet]]
+      }
+    }
+    set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pin_arrivals]] / [dict size $pin_arrivals]}]
+    dict for {partition pin_arrival} $pin_arrivals {
+      set offset [expr {$pin_arrival - $pin_mean}]
+      set chain {}
+      set inst [net_driver [[$partition findITerm $clock] getNet]]
+      while {$inst ne "" && [tree_input $inst] ne "" && ![$inst isDoNotTouch] && [lsort -unique [dict get $owners $inst]] eq [list $partition]} {
+        set chain [linsert $chain 0 $inst]
+        set inst [net_driver [[tree_input $inst] getNet]]
+      }
+      set names {}
+      foreach cell $chain {
+        lappend names "[$cell getName] [[$cell getMaster] getName]"
+        set offset [expr {$offset + [move_clock_cell $cell $offset $clock $key $remove_delays]}]
+      }
+      puts [format "clock balance pass %d: %s/%s at %.1f ps, %.1f ps from the pins' mean, by %s" $pass \
+        [$partition getName] $clock $pin_arrival [expr {$pin_arrival - $pin_mean}] [join $names ", "]]
+      if {$remove_delays && $offset < -$pad_window} {
+        buffer_ahead [$partition findITerm $clock] $pad_cell clock_flavor_pad_[incr ::clock_flavor_pads]
+        dict incr ::clock_moves padded
+      }
+    }
+    dict with ::clock_moves {}
     puts "clock balance pass $pass: $faster cells to the low threshold, $slower to the regular one, $removed delay cells taken out, $padded leaves delayed"
     if {!$faster && !$slower && !$removed && !$padded} {
       break
