@@ -487,17 +487,20 @@ Bench runs are named by their ``+test`` argument.
        above the partition's own falling paths (``pkt_valid``: 434.5 ps in
        the view at 2.88 fF, 391.4 ps timed in the partition at 3.3 fF), so
        output hold reads optimistic at the top.
-     - Open. Buffers beside the slow partition inputs, tried in the ECO,
-       moved the slow edges onto their own inputs (1.305 ns on
+     - Partly closed. Buffers beside the slow partition inputs, tried in the
+       ECO, moved the slow edges onto their own inputs (1.305 ns on
        ``scan_in[0]`` of ``u_port3``, which the view pin had hidden), and
-       were taken out. An 80 ps limit on the view's inputs let the top's
-       repair sharpen every such edge, but the top rebuilt on those views
-       came out with 165.0 ps of ``core_clk`` skew, and the limit was
-       backed out until the top's tree is reworked. The output arcs are as
-       the view writer gives them; flat timing stands in for the boundary.
-     - ``make check-view-timing`` on the shift-window build's hand-off: input
-       setup up to 161.2 ps optimistic and output hold up to 38.5 ps at SS;
-       runs/, Shift window of the partition and Partition view inputs
+       were taken out. The views now limit every data input to an 80 ps
+       edge, so the top's repair sharpens each slow edge, and release 1.2
+       was built on them. The output arcs are as the view writer gives them,
+       so the top's hold repair takes them at 0.85 early; flat timing stands
+       in for the boundary. Open: input and output hold still read up to
+       39 ps optimistic at SS.
+     - ``make check-view-timing`` on release 1.2: input setup within 25.8 ps
+       at SS (158.6 ps on release 1.1), input hold and output hold up to
+       38.8 and 38.9 ps optimistic at SS, FF within the margin; flat hold
+       on the boundary paths +45.1 ps at SS and +18.4 ps at FF; runs/,
+       Partition view inputs and Release 1.2 build
    * - F20
      - medium
      - The ECO frees the ``HB1xp67`` to ``HB4xp67`` delay cells for hold

@@ -11,11 +11,12 @@ under ``u_portN``. The X-engine stream, ``core_clk`` and ``scan_clk`` are on
 the north edge, and the register port, the core reset and the other scan
 ports are on the west edge. The ports are listed in the Mridangam-CTB
 Interface, section Top ports. Every figure below names the run that made it.
-Release 1.1 is the build of record Release 1.1 build in runs/, which ran the
-ECO rounds of ``make signoff`` again on the routed stages of release 1.0,
-the clean sign-off build (record Clean sign-off build), made by one
-``make signoff`` from a clean checkout. The shift-window build (record Shift
-window of the partition) came before those, the release
+Release 1.2 is the build of record Release 1.2 build in runs/, which
+rebuilt the top from synthesis on the partition of release 1.1. Release 1.1
+(record Release 1.1 build) ran the ECO rounds of ``make signoff`` again on
+the routed stages of release 1.0, the clean sign-off build (record Clean
+sign-off build), made by one ``make signoff`` from a clean checkout. The
+shift-window build (record Shift window of the partition) came before those, the release
 build (record Release build) before that, and run B is the earlier top of
 the record Top rebuild on the faster partition.
 
@@ -157,7 +158,7 @@ registers. The block's insertion is at most 595 ps on ``core_clk`` and 350 ps
 on ``rx_clkN`` at every corner, counted from its ports to the latest
 register, with at most 100 ps of ``core_clk`` skew over both levels. The
 Liberty views carry each clock pin's latency. The table gives the arrivals of
-release 1.1 (``make check-clocks BLOCK=ctb_top`` on the routed levels, with
+release 1.2 (``make check-clocks BLOCK=ctb_top`` on the routed levels, with
 the sign-off extraction).
 
 .. list-table::
@@ -169,38 +170,39 @@ the sign-off extraction).
      - FF
      - limit
    * - ``core_clk`` at the partition pins (top's share)
-     - 268.4 to 282.3
-     - 158.0 to 171.1
+     - 294.4 to 304.5
+     - 182.7 to 197.3
      - 320
    * - ``core_clk``, top's registers, mean / latest
-     - 489.6 / 559.0
-     - 289.5 / 335.1
+     - 533.0 / 558.3
+     - 309.3 / 359.2
      - 595 latest
    * - ``core_clk``, registers of both levels, mean / latest
-     - 503.5 / 566.1
-     - 300.6 / 356.5
+     - 533.4 / 588.3
+     - 324.0 / 382.8
      - 595 latest
    * - ``core_clk`` skew among the top's registers
-     - 105.0
-     - 80.4
+     - 61.7
+     - 91.9
      - 80
    * - ``core_clk`` skew over both levels
-     - 112.2
-     - 101.8
+     - 91.7
+     - 115.5
      - 100
    * - ``rx_clkN`` at the partition pin (top's share)
-     - 51.3 to 64.2
-     - 28.3 to 34.6
+     - 51.2 to 64.4
+     - 28.3 to 34.7
      - 100
    * - ``rx_clkN``, partition's receive registers, latest
-     - 245.9 to 258.8
-     - 145.1 to 151.4
+     - 245.8 to 259.1
+     - 145.1 to 151.5
      - 350 latest
 
 The ``rx_clkN`` figures add the partition's own latest receive register
-(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.1 meets the
-``rx_clkN`` limits and the latest ``core_clk`` register, and misses the
-``core_clk`` skew limits at SS and FF, as Known weaknesses explains.
+(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.2 meets the
+``rx_clkN`` limits, the latest ``core_clk`` register and the ``core_clk``
+skew limits at SS, and misses the ``core_clk`` skew limits at FF, as Known
+weaknesses explains.
 
 Interfaces and port budgets
 ===========================
@@ -274,7 +276,7 @@ budgets on the tester clock.
 The MAC drives an AXI4-Stream of 256 bits without backpressure. Its outputs
 must reach the pins at most 0.90 ns after the ``rx_clkN`` edge and hold for at
 least 0 ns after it. Hold on these ports is thin, since flat timing of the
-release 1.1 gives them +69.8 ps at FF in ``func`` and +29.4 ps in ``shift``
+release 1.2 gives them +69.7 ps at FF in ``func`` and +17.1 ps in ``shift``
 (``make check-flat-timing``, its MAC inputs lines).
 The packet format and the checks are in the Mridangam-CTB Interface, section
 MAC receive.
@@ -508,28 +510,25 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. Release 1.1 (runs/, Release 1.1 build) gives
+The block is not signed off. Release 1.2 (runs/, Release 1.2 build) gives
 SIGNOFF PASS for the partition, and at the top slack and electrical hold
 the open items. The README lists every target
 with its figure. The following weaknesses matter to you.
 
-- ``core_clk`` skew is 105.0 ps among the top's registers and 112.2 ps over
-  both levels at SS, against 80 ps and 100 ps; the latest register, 559.0 ps
-  at the top and 566.1 ps over both levels, meets 595 ps. At FF skew is
-  80.4 ps and 101.8 ps.
-- Setup at SS misses by 11.5 ps on 21 enables of the tracker's presence
-  gates, whose copies clock 158 ps before the launch register.
-- Flat timing misses hold by 2.9 ps at FF and 0.9 ps at TT, in both modes,
-  on the descriptor path from ``u_port1`` into ``gen_descriptor[1].frame``
-  at the top, which the top's sign-off reads as met against the
-  partition's view.
-- In shift, sign-off finds no hold miss at any corner, MAC inputs included.
-- The partition's timing views give their input pins no slew limit, and 12
-  partition inputs of the top see edges over 320 ps at SS, up to 1.47 ns on
-  ``scan_in[0]`` of ``u_port3``.
-  The views are optimistic on register-fed inputs with a slow edge (158.6 ps
-  on ``pkt_verdict_tag`` of ``u_port3`` at SS) and on output hold (38.7 ps)
-  (``make check-view-timing``), so time the boundary flat where it matters.
+- ``core_clk`` skew is 91.9 ps among the top's registers and 115.5 ps over
+  both levels at FF, against 80 ps and 100 ps. At SS it is 61.7 ps and
+  91.7 ps, and the latest register, 558.3 ps at the top and 588.3 ps over
+  both levels, meets 595 ps.
+- Setup at SS misses by 37.2 ps on one endpoint, the frame-complete test
+  from ``base_frame`` into ``complete_flag`` (890 ps of logic at SS).
+- In shift, sign-off finds no hold miss at any corner, MAC inputs included,
+  and flat timing finds every hold met in both modes.
+- The partition's timing views limit every data input to an 80 ps edge, and
+  the top meets that limit. They hold one hold figure for each input and the
+  late clock-to-output arc only, so input and output hold read up to 38.9 ps
+  optimistic at SS against flat timing (``make check-view-timing``). Time
+  the boundary flat where it matters; on this block flat timing finds every
+  boundary hold met (+45.1 ps at SS, +18.4 ps at FF).
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
 - The top's DRC ran on a fifth of its windows, as the check does for a large
@@ -633,7 +632,7 @@ Hand-off figures
 ================
 
 Each figure below names the check and the build that made it. Where a
-figure is not yet taken on release 1.1, the build it comes from is named.
+figure is not yet taken on release 1.2, the build it comes from is named.
 
 Hold-fixing area
 ----------------
@@ -658,13 +657,13 @@ at each corner (``make check-hold-area``, sign-off slack).
      - 8%
      - +8.3 ps at worst, in both modes
    * - ``ctb_top``
-     - 3,060 cells, 4.16% (scan shift 3.45%, SRAM pins 0.42%, other 0.25%,
-       boundary 0.04%)
+     - 3,242 cells, 4.39% (scan shift 3.72%, SRAM pins 0.43%, boundary
+       0.12%, other 0.11%)
      - 10%
      - met on every top register; the MAC inputs read a miss in ``func``
        (see Items the sign-off command cannot judge)
 
-The figures are from release 1.1 (``make check-hold-area`` and the sign-off
+The figures are from release 1.2 (``make check-hold-area`` and the sign-off
 runs of its build); the partition is unchanged from release 1.0. The
 partition's share rose from 4.23% in the shift-window build with its ECO
 rounds and the fourth shift repair.
@@ -706,7 +705,7 @@ Clocks, SLVT and IR drop
 Insertion and skew per clock and level are in the table of section Clocks.
 The partition alone reads 233.9 ps mean, 283.8 ps latest and 77.7 ps of skew
 on ``core_clk`` and 184.5, 194.6 and 26.1 ps on ``rx_clk`` at SS on release
-1.1 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
+1.2 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
 is 8.8 ps over its 275 ps share of the insertion. No cell of either level is SLVT
 (``make check-vt``). The static IR drop per rail and level is in section
 Power.
@@ -715,8 +714,9 @@ Cell counts
 -----------
 
 The partition has 16,285 cells after synthesis and 21,912 placed; the top's
-own logic has 37,522 cells after synthesis (the sign-off size check passes),
-and the whole chip 94,838 placed. The
+own logic has 37,175 cells after synthesis on release 1.2 (the sign-off
+size check passes), and the two levels hold 94,660 logic cells (the sign-off
+levels check). The
 Mridangam-CTB Specification, section Sizing, gives the counts by unit at RTL
 freeze against the planned sizes.
 

@@ -605,7 +605,15 @@ pin is 320 ps.
      - 595 ps
 
 Skew is at most 80 ps per domain per level and 100 ps for ``core_clk`` across
-the hierarchy, counted at registers. SRAM clock pins are tapped 30 to 50 ps (at
+the hierarchy, counted at registers. The tree stage balances the branches on
+placement estimates, and routing moves them by tens of picoseconds, so the
+top's ECO balances once more on each round's extraction at SS. It gives each
+tree cell above the top's registers the low-threshold or the regular flavor,
+whichever brings the registers below it nearer the mean of every ``core_clk``
+register of the hierarchy, and it brings the partition pins together by the
+cells that each pin's path has alone. Both flavors have the same pins, so no
+wire moves. Its first round, which routes the signal nets again, keeps the
+clock nets' wires. SRAM clock pins are tapped 30 to 50 ps (at
 SS) ahead of the registers that launch into them, which turns the 50 ps macro
 hold time into a small fix. The top's capture registers on the partition
 boundary get a similar early tap, since those paths have setup to spare. Port

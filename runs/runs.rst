@@ -443,3 +443,30 @@ fix.
      - -
      - 7,572.5 standard cells
      - Partition view inputs
+   * - ctb_top ECO rounds again on release 1.1's routed stage with the clock balance by flavor, clock nets routed again (7 threads)
+     - ECO, own checks on the result
+     - -21.1 (flat timing)
+     - -194.4 (flat timing)
+     - +24.6 at SS (flat timing)
+     - -
+     - -
+     - -
+     - Top clock flavors
+   * - ctb_top ECO rounds again on release 1.1's routed stage, clock wires kept (7 threads)
+     - ECO, own checks on the result
+     - -23.6 (flat timing)
+     - -210.6 (flat timing)
+     - +20.8 at SS (flat timing)
+     - -
+     - -
+     - -
+     - Top clock flavors
+   * - ctb_top release 1.2 build from synthesis, presence gate RTL, 80 ps view inputs, clock balance by flavor in the ECO (7 threads)
+     - sign-off (SIGNOFF OPEN, 27 checks pass; slack and electrical open)
+     - -37.2
+     - -37.2
+     - -42.6 at FF, MAC inputs only (``tool:``); met in shift
+     - 0
+     - 0 router violations, drc passes
+     - 7,536.4 standard cells
+     - Release 1.2 build

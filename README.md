@@ -11,30 +11,33 @@ edge of the top level `ctb_top`.
 
 ![ctb_top routed](runs/ctb_top_route.png)
 
-The picture shows the routed `ctb_top` of release 1.1: the four partitions
+The picture shows the routed `ctb_top` of release 1.2: the four partitions
 in a row along the south edge, the bank row of sixteen SRAMs above them, the
 frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the ECO (runs/, Release 1.1 build).
+(`reports/6_final.png`) after the ECO (runs/, Release 1.2 build).
 
-**Release 1.1, not signed off.** Release 1.1 is the commit that brings this
+**Release 1.2, not signed off.** Release 1.2 is the commit that brings this
 README. Its figures come from `make -j2 signoff SIGNOFF_ARGS=--record` at
-the same flow files (runs/, Release 1.1 build), which ran the ECO rounds of
-both levels again on the routed stages of release 1.0's clean build, and
-from the runs named in the last column of the table. The partition
-`ctb_port` gives SIGNOFF PASS (28 checks, drc and lvs included, and 29
-with `--release`). The top
-`ctb_top` gives SIGNOFF OPEN with 27 checks passing, where only items of
-`signoff/pending` fail. Setup at SS misses by 11.5 ps on 21 enables of
-the tracker's presence gates, the MAC inputs' hold and `port_buffers` are
-`tool:` items, and every other check passes, drc, lvs, gatesim, equiv and
-mutants among them. With `--release`, the top gives SIGNOFF FAIL with 28
-checks passing (`record` among them), failing on the same open items, as
-that mode allows none. Release 1.0
-(commit 3eca14c) missed setup by 163.3 ps behind repeaters that its ECO built
-from a delay cell; release 1.1 bars those cells from the ECO's slew and setup
-repair. Every miss is listed in `signoff/pending` with its figure and cause,
-and the table gives each target's state.
+the same flow files (runs/, Release 1.2 build), which rebuilt the top from
+synthesis on the partition of release 1.1, and from the runs named in the
+last column of the table. The partition `ctb_port` gives SIGNOFF PASS (28
+checks, drc and lvs included, and 29 with `--release`). The top `ctb_top`
+gives SIGNOFF OPEN with 27 checks passing, where only items of
+`signoff/pending` fail. Setup at SS misses by 37.2 ps on one endpoint, the
+frame-complete test into `complete_flag`; the MAC inputs' hold and
+`port_buffers` are `tool:` items, and every other check passes, drc, lvs,
+gatesim, equiv and mutants among them. The top's verdict comes from a run
+of its own once the partition's had ended, because inside `make signoff` both
+runs began in the same second on the built levels and the top's `levels`
+check found no report of the partition. The top's ECO now balances its
+registers by the threshold voltage of the tree cells on the extracted
+layout, which took the top's `core_clk` skew at SS from 105.0 ps to 61.7 ps
+and the skew across the hierarchy in flat timing to 87.3 ps; at FF they are
+91.9 ps and 110.4 ps. Release 1.1 (commit 42cffa8) missed setup by 11.5 ps
+on 21 enables of the tracker's presence gates, which release 1.2 takes off
+the verdict logic. Every miss is listed in `signoff/pending` with its figure
+and cause, and the table gives each target's state.
 
 **RTL.** The RTL was frozen at commit 1f63b97. Each later change names its
 reason in its commit: root clock gates in every unit (the idle power ratio,
@@ -44,8 +47,10 @@ partition's beat cleared with its flush (top setup, -81.6 ps at SS), the
 tracker waiting on a flushing port (a failing bench case), a two-entry
 output stage that keeps `xe_tready` off every clock-gate enable (tree-stage
 setup, -97.7 ps at SS), a register copy of `stat_addr` beside each partition
-(flat timing, -249.6 ps at SS) and a copy of the slot select in each column
-group of the read return (top setup, -104.1 ps at SS).
+(flat timing, -249.6 ps at SS), a copy of the slot select in each column
+group of the read return (top setup, -104.1 ps at SS) and presence gates
+that open for every judged descriptor aimed at their slot (top setup,
+-11.5 ps at SS).
 
 ## Targets and results
 
@@ -56,23 +61,23 @@ group of the read return (top setup, -104.1 ps at SS).
 | mutants caught | 85%, 70% in control | ctb_port 93.3% / 90.0%; ctb_top 90% / 85% | sign-off runs |
 | die area (goal) | ctb_port 8,700 um2, ctb_top 127,500 um2 | 8,510 um2 and 124,750 um2, fixed in the settings | sign-off runs |
 | cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized | partition sign-off |
-| cells, whole chip (planned about 94,000 placed) | - | 94,838 in the shift-window build; not counted on releases 1.0 and 1.1 | shift-window build |
-| cells, top's own logic (planned about 39,700) | sign-off size check | 37,522 synthesized (size check passes) | top sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top -11.5 ps at SS on 21 enables of the tracker's presence gates: **missed** | sign-off runs |
-| hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -42.5 ps at FF on 151 (a `tool:` item, see Known weaknesses) | sign-off runs, `make check-flat-timing` |
-| flat timing across the hierarchy | >= 0 | func: setup -11.5 ps at SS (the presence gate path); hold -2.9 ps at FF and -0.9 ps at TT in both modes on the descriptor path from `u_port1` into `gen_descriptor[1].frame`; MAC inputs +69.8 ps at FF in func and +29.4 ps in shift: **missed** | `make check-flat-timing` |
+| cells, whole chip (planned about 94,000 placed) | - | 94,660 logic cells over both levels (34,500 at the top and 15,040 in each partition, the levels check's figure) | top sign-off |
+| cells, top's own logic (planned about 39,700) | sign-off size check | 37,175 synthesized (size check passes) | top sign-off |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top -37.2 ps at SS on 1 endpoint, the frame-complete test into `complete_flag`: **missed** | sign-off runs |
+| hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -42.6 ps at FF on 154 (a `tool:` item, see Known weaknesses) | sign-off runs, `make check-flat-timing` |
+| flat timing across the hierarchy | >= 0 | func: setup -37.2 ps at SS (the frame-complete test); hold met at every corner in both modes (+12.8 / +16.6 / +8.3 ps at SS / TT / FF in func); MAC inputs +69.7 ps at FF in func and +17.1 ps in shift; core_clk skew at FF: **missed** | `make check-flat-timing` |
 | clock-pin slew at TT | 60 ps | both levels met | sign-off runs |
-| rx_clk insertion and skew | 350 ps, 80 ps | top share 51.3 to 64.2 ps, partition 194.6 ps latest at SS (258.8 ps in all); partition skew 26.1 ps | `make check-clocks` |
-| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 489.6 / 559.0 ps; across the hierarchy 503.5 / 566.1 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
-| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 105.0 ps at SS and 80.4 ps at FF; across the hierarchy 112.2 ps at SS and 101.8 ps at FF (flat timing over 30,287 registers: 105.0 / 95.7 / 97.0 ps at SS / TT / FF): **missed** | `make check-clocks`, `make check-flat-timing` |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 4.16% | `make check-hold-area` |
+| rx_clk insertion and skew | 350 ps, 80 ps | top share 51.2 to 64.4 ps, partition 194.6 ps latest at SS (259.1 ps in all); partition skew 26.1 ps | `make check-clocks` |
+| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 533.0 / 558.3 ps; across the hierarchy 533.4 / 588.3 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
+| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 61.7 ps at SS and 91.9 ps at FF; across the hierarchy 91.7 ps at SS and 115.5 ps at FF (flat timing over 30,287 registers: 87.3 / 93.8 / 110.4 ps at SS / TT / FF): met at SS, **missed** at FF | `make check-clocks`, `make check-flat-timing` |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 4.39% | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
-| data-pin slew | 320 ps | both levels met; the partitions' view pins carry no limit, and edges of up to 1.47 ns reach them (see Known weaknesses) | sign-off runs |
+| data-pin slew | 320 ps | both levels met; the partitions' views limit every data input to an 80 ps edge, which the top's repair and sign-off meet | sign-off runs |
 | static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.84% VSS; added 1.70% and 1.61% | sign-off runs, `make check-ir-share` |
 | idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.637 mW idle, 24.876 mW at full load; partition 19.6%, top 11.3%), every pin annotated from the bench | `make check-power-ratio` on release 1.1 |
-| SLVT share of cells | <= 25% | 0% (91.6% RVT, 8.4% LVT of 139,105 cells) | `make check-vt` |
-| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,387 s beside sign-off runs, within its one-hour limit | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | output setup within 7.1 ps; inputs driven with slow edges up to 158.6 ps optimistic on setup and output hold up to 38.7 ps optimistic at SS: **missed** | `make check-view-timing` on release 1.1 |
+| SLVT share of cells | <= 25% | 0% (92.0% RVT, 8.0% LVT of 139,642 cells) | `make check-vt` |
+| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,065 s beside other runs, within its one-hour limit | `make check-scan` |
+| hand-off views against flat timing | 25 ps on boundary paths | FF within the margin; at SS input setup within 25.8 ps, input hold and output hold up to 38.8 and 38.9 ps optimistic; at TT input hold 25.8 ps: **missed** | `make check-view-timing` on release 1.2 |
 
 ## Verification
 
@@ -107,56 +112,51 @@ check only as an open item of `signoff/pending`.
   arrival leaves out the registers inside hardened blocks, where every
   register that captures a MAC input lies. Sign-off at the top therefore
   reads the top's own insertion to each partition's `rx_clk` pin as a hold
-  miss: -26.9 ps at SS on 17 MAC inputs and -42.5 ps at FF on 151 in
-  `func` on release 1.1 (-137.1 ps at SS on 1,164 in the shift-window
+  miss: -27.1 ps at SS on 18 MAC inputs and -42.6 ps at FF on 154 in
+  `func` on release 1.2 (-137.1 ps at SS on 1,164 in the shift-window
   build). The item is listed with a `tool:` reason and flat timing
   (`make check-flat-timing`, its "MAC inputs" lines), which reads the
   partitions' netlists, stands in. The top's `port_buffers` item is listed
   the same way, since the partition buffers every input behind its pin. In
-  `shift` no MAC input misses hold in sign-off any more.
-- The top's `core_clk` tree misses its skew: 105.0 ps among its registers
-  and 112.2 ps across the hierarchy at SS (80.4 ps and 101.8 ps at FF); its
-  latest register, 559.0 ps, and 566.1 ps across the hierarchy, meet
-  595 ps. The tree is balanced at the tree stage on placement estimates, and
-  the ECO's first round routes the clock nets again with every other signal
-  net, which moved the partitions' `core_clk` pins by up to 20 ps against
-  release 1.0. Balancing the leaves again on global-route parasitics and on
-  the routed database were both tried and dropped (runs/, Top clock
-  balanced on the routed tree), and a top rebuilt from its floorplan with
-  unchanged tree scripts came out at 165.0 ps (runs/, Partition view
-  inputs), so the tree has little margin against a change of placement.
+  `shift` no MAC input misses hold in sign-off.
+- The top's `core_clk` tree misses its skew at FF: 91.9 ps among its
+  registers and 115.5 ps across the hierarchy, against 80 ps and 100 ps. At
+  SS it meets both (61.7 ps and 91.7 ps), and its latest register across the
+  hierarchy is 588.3 ps against 595 ps. The tree stage balances on
+  placement estimates, and routing moves whole branches. The ECO balances
+  the registers again on its extraction at SS by the threshold voltage of
+  the tree cells (runs/, Top clock flavors), but the timing gate's branch
+  has more wire than the others, so it comes 30 ps late at FF while it is
+  balanced at SS, and all its cells already have the low threshold.
 - The partition's latest `core_clk` register is 283.8 ps at SS, 8.8 ps over
   its 275 ps share, on the statistics counters' branch, the deepest tree of
   the partition. Its SRAM read clocks tap the ungated tree behind its
   balancing delay and come 10 to 24 ps after the register mean at SS on the
   routed partition, so the plan's early tap is not met there; hold repair covers
   those inputs.
-- Setup at SS misses by 11.5 ps on 21 enables of the tracker's presence
-  gates. Each enable is formed from the verdict logic, and each gate copy
-  clocks 158 ps before the launch register, so the path has less than a
-  cycle. Opening each presence gate for every judged descriptor aimed at
-  its slot would take the verdict logic off the enable; that RTL change
-  has not been built. Release 1.0 missed by 163.3 ps behind repeaters built
-  from a delay cell, which the ECO now bars from slew and setup repair
-  (review row F20).
-- Flat timing misses hold by 2.9 ps at FF and 0.9 ps at TT on the
-  descriptor path from `u_port1` into the top's `gen_descriptor[1].frame`.
-  The top's sign-off, timed against the partition's view, finds the path
-  met, since the view's clock-to-output arcs come from the late paths.
-- The partition's views hold no slew limit on their inputs, so the top's
-  checks do not see the edges that it delivers there: 12 partition inputs
-  are over 320 ps at SS, up to 1.47 ns on `scan_in[0]` of `u_port3`. An
-  80 ps limit in the views was tried; every input then met it, but the
-  rebuilt top's tree came out worse, and the limit was backed out until the
-  tree is reworked (runs/, Partition view inputs). The views' single setup and
-  hold figure for each input is taken with a BUFx4 at the pin, so they are
-  optimistic on slowly driven inputs (158.6 ps on `pkt_verdict_tag` of
-  `u_port3` at SS), and their clock-to-output arcs come from the late paths,
-  so output hold reads optimistic (38.7 ps); flat timing stands in.
-- The first ECO round at the top routes every signal net again, because
-  routing only the changed nets stopped on a scan-enable pin without an
-  access point (DRT-1231) and the retry left 378 violations (runs/, Release
-  build). The second round routes only the nets that it changes.
+- Setup at SS misses by 37.2 ps on one endpoint, the frame-complete test
+  from `base_frame` through the 64 watermark compares and the presence map
+  into `complete_flag`. Its data path takes 890 ps at SS, its launch register
+  hangs on the timing gate's branch and its capture register on the
+  ungated register branch, and it had missed since the routing stage. Giving
+  the low threshold to the regular cells of its worst path, tried on the
+  final database, exposed the next path of the reduction and left -26.8 ps,
+  so the test needs fewer levels of logic. Release 1.1 missed by 11.5 ps on
+  the presence gate enables, which release 1.2 takes off the verdict logic.
+- The partition's views hold one setup and one hold figure for each input,
+  taken with a BUFx4 at the pin, and clock-to-output arcs from the late
+  paths. The views now limit every data input to an 80 ps edge, which the
+  top meets, so input setup agrees with flat timing within 25.8 ps, but
+  input hold and output hold read up to 38.8 ps and 38.9 ps optimistic at
+  SS. The top's hold repair takes the partitions' arcs at 0.85 early for
+  that reason, and flat timing finds every boundary hold met (+45.1 ps at
+  SS and +18.4 ps at FF on the boundary paths).
+- The first ECO round at the top routes every signal net again, apart from
+  the clock nets, because routing only the changed nets stopped on a
+  scan-enable pin without an access point (DRT-1231) and the retry left 378
+  violations (runs/, Release build). Routed again, the clock nets had moved
+  two partition pins 62 ps late in a trial on release 1.1 (runs/, Top clock
+  flavors). The second round routes only the nets that it changes.
 - Repair on the top built buffer chains up to 29 deep on the tracker's
   frame registers; the chain tracers search 64 cells deep for that reason.
 - Mutant survivors that no port-level test reaches: toggle synchronizer
@@ -202,13 +202,13 @@ the partition's timing views one corner per session from the repaired
 partition, runs `signoff run` on the partition beside the top's flow and
 then on the top, and runs the project's own checks (`checks/own_checks.sh`),
 also after a failed verdict; it fails if any of the three fails. The
-partition runs at 8 threads and the top at 12, pinned in the Makefile,
+partition runs at 8 threads and the top at 7, pinned in the Makefile,
 since placement and routing repeat exactly only at a fixed thread count.
 Release 1.0 took about 4.5 hours from a clean checkout up to the own checks,
 most of it in the top's routing, ECO rounds and DRC (runs/, Clean sign-off
-build). The ECO rounds and sign-off of release 1.1 on those routed stages
-took 2.4 hours, and the own checks 2 hours more beside other jobs. It runs
-outside CI.
+build). The top of release 1.2 took 2.0 hours from synthesis through its ECO
+rounds on 7 threads beside other runs, its sign-off about half an hour and
+the own checks about an hour (runs/, Release 1.2 build). It runs outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
 
@@ -217,11 +217,11 @@ goes to `build/`.
 `make handoff` writes the hand-off of each level to `build/handoff/<level>/`
 from its final stages, without a sign-off run, and then runs the view timing
 check. A file is remade only when the content of its inputs changes. On the
-built stages of release 1.1 it took 311 s for `ctb_port` and 2,162 s for
-`ctb_top` (the top's views included), on a machine loaded with two sign-off
-runs, CI and the power simulations; release 1.0 took 540 s and 638 s beside
-one sign-off run, and the shift-window build 54 s and 278 s at four threads
-on an idle machine.
+built stages of release 1.2 it took 45 s for `ctb_port` and 524 s for
+`ctb_top` (the top's views included) beside both levels' sign-off runs, and
+1,739 s with the view timing check; release 1.1 took 311 s and 2,162 s on a
+more heavily loaded machine, and the shift-window build 54 s and 278 s at
+four threads on an idle machine.
 
 | file | content |
 |---|---|
