@@ -70,7 +70,8 @@ top-final: port-final
 	$(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(TOP_THREADS) BLOCK=ctb_top eco
 
 signoff-ctb_port: port-final
-signoff-ctb_top: top-final
+# The top's levels check reads the partition's report, and a run empties its report folder when it starts, so the top's run waits for the partition's.
+signoff-ctb_top: top-final signoff-ctb_port
 signoff-ctb_port signoff-ctb_top:
 	@mkdir -p $(VERDICTS)
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_ARGS); echo $$? > $(VERDICTS)/$(@:signoff-%=%).rc

@@ -60,7 +60,8 @@ starts. From a clean checkout the top's flow takes hours, so the partition's
 run ends long before the top's begins. The top was therefore judged again
 alone, with the pending file of the release commit, once the partition's
 report stood (``signoff run signoff/ctb_top.toml --record --out
-build/signoff_top``).
+build/signoff_top``), and ``make signoff`` now starts the top's run after
+the partition's.
 
 The run alone gave::
 

@@ -30,7 +30,8 @@ frame-complete test into `complete_flag`; the MAC inputs' hold and
 gatesim, equiv and mutants among them. The top's verdict comes from a run
 of its own once the partition's had ended, because inside `make signoff` both
 runs began in the same second on the built levels and the top's `levels`
-check found no report of the partition. The top's ECO now balances its
+check found no report of the partition; `make signoff` now starts the top's
+run after the partition's. The top's ECO now balances its
 registers by the threshold voltage of the tree cells on the extracted
 layout, which took the top's `core_clk` skew at SS from 105.0 ps to 61.7 ps
 and the skew across the hierarchy in flat timing to 87.3 ps; at FF they are
