@@ -74,7 +74,10 @@ The run alone gave::
     SIGNOFF OPEN ctb_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 With ``--release`` the partition gave SIGNOFF PASS with 29 checks (its own
-folder, ``--out build/signoff_port_release``). TOP_RELEASE
+folder, ``--out build/signoff_port_release``), and the top SIGNOFF FAIL with
+28 checks passing, on the same open items, as that mode allows none::
+
+    SIGNOFF FAIL ctb_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

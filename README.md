@@ -27,7 +27,9 @@ gives SIGNOFF OPEN with 27 checks passing, where only items of
 `signoff/pending` fail. Setup at SS misses by 37.2 ps on one endpoint, the
 frame-complete test into `complete_flag`; the MAC inputs' hold and
 `port_buffers` are `tool:` items, and every other check passes, drc, lvs,
-gatesim, equiv and mutants among them. The top's verdict comes from a run
+gatesim, equiv and mutants among them. With `--release` the top gives
+SIGNOFF FAIL with 28 checks passing on the same items, as that mode allows
+none open. The top's verdict comes from a run
 of its own once the partition's had ended, because inside `make signoff` both
 runs began in the same second on the built levels and the top's `levels`
 check found no report of the partition; `make signoff` now starts the top's
