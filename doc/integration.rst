@@ -460,13 +460,13 @@ bumps is outside it.
    * - ``ctb_top``
      - 2%
      - 0.87%
-     - 0.84%
-     - release 1.1 sign-off
+     - 0.83%
+     - release 1.2 sign-off
    * - both added
      - 3%
      - 1.70%
      - 1.61%
-     - ``make check-ir-share`` on release 1.1
+     - ``make check-ir-share`` on release 1.2
 
 The analysis takes 4 mW for each ``fakeram_256x128`` (64 mW for the bank
 row) and 1.5 mW for each ``fakeregfile_64x64`` (6 mW for each partition), as
@@ -474,11 +474,11 @@ the specification does, and standard-cell power from the ``workload`` bench
 run. The SRAM Liberty models, which are typical only, give 2.18 mW for a bank
 and 3.9 mW for a two-clock SRAM on the same workload at TT (sign-off power
 runs of both levels), so budget your supply for the larger figure.
-Standard-cell power of the whole block at TT on the release build is
-24.6 mW at full load and 3.49 mW at idle (``make check-power-ratio``, every
-pin annotated from the bench). The idle figure is 14.2% of full load against
-the specification's 15%; it was 16.9% on the closure build and 59.1% on run
-B, before the root gates.
+Standard-cell power of the whole block at TT on release 1.2 is 24.7 mW at
+full load and 3.67 mW at idle (``make check-power-ratio``, every pin
+annotated from the bench). The idle figure is 14.9% of full load against the
+specification's 15%; it was 16.9% on the closure build and 59.1% on run B,
+before the root gates.
 
 Items the sign-off command cannot judge
 =======================================
@@ -688,16 +688,16 @@ the bench's activity (``make check-power-ratio`` on the routed netlists):
      - 2.499
      - 19.6%
    * - ``ctb_top``, own cells
-     - 1.681
-     - 14.882
-     - 11.3%
+     - 1.717
+     - 14.708
+     - 11.7%
    * - chip (four copies and the top)
-     - 3.637
-     - 24.876
-     - 14.6% (limit 15%)
+     - 3.674
+     - 24.702
+     - 14.9% (limit 15%)
 
-The figures are from release 1.1. The shift-window build gave 14.5% for the
-chip.
+The figures are from release 1.2. Release 1.1 gave 14.6% for the chip, and
+the shift-window build 14.5%.
 
 Clocks, SLVT and IR drop
 ------------------------

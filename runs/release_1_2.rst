@@ -126,3 +126,70 @@ cells of the worst path (four gates and the capture register) left
 fewer levels of logic or a shorter tree between the two registers.
 
 The presence gate enables, which missed in release 1.1, meet setup.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - scan shift
+     - pass at both levels
+     - the top's simulation took 1,065 s beside other runs
+   * - reset, inside, floorplan
+     - pass
+     -
+   * - clock tree, ctb_port
+     - open
+     - core_clk 283.8 ps latest at SS against its 275 ps share (unchanged)
+   * - clock tree, ctb_top
+     - open
+     - core_clk skew 61.7 ps at SS (met) and 91.9 ps at FF against 80 ps;
+       across the hierarchy 91.7 ps at SS (met) and 115.5 ps at FF against
+       100 ps, 588.3 ps latest; partition pins 294.4 to 304.5 ps at SS
+   * - flat timing
+     - open
+     - func setup -37.2 ps at SS; hold met at every corner in both modes
+       (+12.8 / +16.6 / +8.3 ps at SS / TT / FF); core_clk skew over 30,287
+       registers 87.3 / 93.8 / 110.4 ps at SS / TT / FF; MAC inputs +162.5 /
+       +104.7 / +69.7 ps in func and +17.1 ps at FF in shift
+   * - hold-fixing area
+     - pass
+     - ctb_port 5.77%, ctb_top 4.39%
+   * - SLVT share
+     - pass
+     - 0% (92.0% RVT, 8.0% LVT of 139,642 cells)
+   * - IR share
+     - pass, run again
+     - VDD 0.824% + 0.872% = 1.696%, VSS 0.774% + 0.835% = 1.608%
+   * - power ratio
+     - pass
+     - chip 14.9% (3.674 mW idle, 24.702 mW at full load), partition 19.6%,
+       top 11.7%, every pin annotated
+   * - view timing (``make handoff``)
+     - open
+     - FF within the margin; at SS input setup within 25.8 ps (158.6 ps on
+       release 1.1), input hold up to 38.8 ps and output hold up to 38.9 ps
+       optimistic; at TT input hold 25.8 ps; flat hold on the boundary paths
+       +45.1 ps at SS and +18.4 ps at FF
+
+The flat hold miss of release 1.1 on the descriptor path from ``u_port1``
+is gone: with the partitions' arcs at 0.85 early in the top's hold repair,
+the least hold slack on the boundary paths is +45.1 ps at SS in flat timing.
+The input edge limit of the views took the input setup difference at SS from
+158.6 ps to 25.8 ps. Input and output hold stay optimistic in the views by up
+to 39 ps at SS, because a view holds one hold figure per input and the late
+clock-to-output arc only.
+
+The IR share check inside ``make signoff`` read the report of the top's
+first run, which had counted no power for the partitions, since their report
+was missing, and gave 0.735% and 0.564% for the top. It passed with the
+report of the top's run alone (above), which is the figure given here, after
+that run's folder took the place of the first one's.
+
+What was not run: a clean ``make signoff`` from an empty checkout (the
+partition's stages and the top's ECO were reused or run as described above),
+and a second build at another thread count.

@@ -76,8 +76,8 @@ that open for every judged descriptor aimed at their slot (top setup,
 | hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 4.39% | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
 | data-pin slew | 320 ps | both levels met; the partitions' views limit every data input to an 80 ps edge, which the top's repair and sign-off meet | sign-off runs |
-| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.84% VSS; added 1.70% and 1.61% | sign-off runs, `make check-ir-share` |
-| idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.637 mW idle, 24.876 mW at full load; partition 19.6%, top 11.3%), every pin annotated from the bench | `make check-power-ratio` on release 1.1 |
+| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.70% and 1.61% | sign-off runs, `make check-ir-share` |
+| idle to full-load standard-cell power at TT | <= 15% | 14.9% for the chip (3.674 mW idle, 24.702 mW at full load; partition 19.6%, top 11.7%), every pin annotated from the bench | `make check-power-ratio` on release 1.2 |
 | SLVT share of cells | <= 25% | 0% (92.0% RVT, 8.0% LVT of 139,642 cells) | `make check-vt` |
 | scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,065 s beside other runs, within its one-hour limit | `make check-scan` |
 | hand-off views against flat timing | 25 ps on boundary paths | FF within the margin; at SS input setup within 25.8 ps, input hold and output hold up to 38.8 and 38.9 ps optimistic; at TT input hold 25.8 ps: **missed** | `make check-view-timing` on release 1.2 |
