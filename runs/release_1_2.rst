@@ -23,17 +23,17 @@ Build
 
 The top was rebuilt from synthesis in a checkout of its own, on 7 threads
 (the count that the Makefile now pins for the top), and the partition's
-stages were copied from release 1.1. The partition's ECO ran again, since its
-script changed, and gave the same database byte for byte, so its views kept
-their content and the top's stamps held. The top's stages took 633 s
+stages were copied from release 1.1. The partition's ECO ran again, since
+its script changed, and gave the same database byte for byte, so its views
+kept their content and the top's stamps held. The top's stages took 633 s
 (placement), 992 s (tree), 2,537 s (routing) and 2,904 s for the two ECO
-rounds with their extractions and final files. Two starts of the ECO with earlier versions of the balance were
-stopped within their first minutes. The last one was run by the commands of
-its make recipe while the partition's ECO ran beside it, and make then wrote
-its stamp from the same files and found every stage up to date. Sign-off
-came from ``make -j2 signoff SIGNOFF_ARGS=--record`` in that checkout at
-commit 4bf1424, whose flow files are those of the release commit, and
-``make handoff`` ran beside it.
+rounds with their extractions and final files. Two starts of the ECO with
+earlier versions of the balance were stopped within their first minutes. The
+last one was run by the commands of its make recipe while the partition's
+ECO ran beside it, and make then wrote its stamp from the same files and
+found every stage up to date. Sign-off came from ``make -j2 signoff
+SIGNOFF_ARGS=--record`` in that checkout at commit 4bf1424, whose flow files
+are those of the release commit, and ``make handoff`` ran beside it.
 
 Stage lines of the top (setup at SS with the derates, placement estimates
 up to the tree, global-route parasitics at routing, the ECO's extraction
@@ -42,7 +42,7 @@ after)::
     3_place     worst slack max -3.05
     4_cts       worst slack max -32.05
     5_route     worst slack max -79.14   (global route)
-    7_eco       worst slack max -48.72   (first round, before its repair)
+    7_eco       worst slack max -63.98   (first round, before its repair)
     7_eco       Inserted 630 hold buffers.
     7_eco       worst slack max -55.94   (second round, before its repair)
     7_eco       Resized 409 instances: 123 up, 0 up match, 0 down, 286 VT
@@ -117,13 +117,13 @@ compares and the presence map into ``complete_flag``. The launch register
 hangs on the timing gate's branch (584 ps with the late derate) and the
 capture register on the ungated register branch (489 ps with the early
 derate). The path had missed since the routing stage (-54.5 ps at global
-route, -48.7 ps at the start of the ECO), so it is not a product of the
-clock balance. The refine round's repair could not buffer the
+route, -48.7 ps at the start of the ECO's first round), so it is not a
+product of the clock balance. The refine round's repair could not buffer the
 ``base_frame`` nets (``RSZ-0075 makeBufferedNet failed``). In a scratch
 session on the final database, giving the low threshold to the five regular
-cells of the worst path (four gates and the capture register) left
--26.8 ps, since the next path of the reduction then binds. The test needs
-fewer levels of logic or a shorter tree between the two registers.
+cells of the worst path (four gates and the capture register) left -26.8 ps,
+since the next path of the reduction then binds. The test needs fewer levels
+of logic or a shorter tree between the two registers.
 
 The presence gate enables, which missed in release 1.1, meet setup.
 
