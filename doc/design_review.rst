@@ -567,8 +567,10 @@ Bench runs are named by their ``+test`` argument.
        first packet after an idle gap opens a slot on a closed gate, its
        timer keeps its old value and the frame times out two cycles later.
      - The timing gate opens while the tracker is locked, a candidate waits
-       or any slot is not free, so every opening is clocked. The flags of
-       the complete test and the slot copies stay ungated.
+       or any slot is not free, so every opening is clocked. The slot copies
+       stay ungated. Since release 1.3 the flags of the complete test and
+       timeout are clocked behind the gate, which is open whenever either
+       flag or its next value is set (RTL assertion).
      - ``+test=frames``, ``+test=timeout``, and the tracker's RTL assertions
        on its gate and on a timer of 0 after each opening
    * - A4

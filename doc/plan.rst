@@ -267,8 +267,13 @@ judgement in one cycle, and the next judgement sees the result.
 
 The frame-complete test for ``base`` is the AND over the slot's active sources
 of (present, or watermark valid and after ``base``). It takes its inputs from
-registers and settles in one cycle, since its result frees a slot. Its depth
-is 64 parallel 32-bit subtract-and-sign compares and a 64-input AND tree.
+registers and settles in one cycle, since its result frees a slot. A valid
+watermark always lies in ``base`` to ``base``\ +3 (the accept's window, kept by
+the release's clear), so it is after ``base`` exactly when its two low bits
+differ from those of ``base``. The test is therefore 64 parallel 2-bit
+compares and a 64-input AND tree; an RTL assertion checks every cycle that the
+window compare equals the full 32-bit signed difference. The 32-bit compares
+of releases 1.0 to 1.2 missed setup at SS (890 ps of logic).
 
 ``read_sequencer`` drains released slots in release order, channel 0 for each
 active source, then channel 1, and so on, using the slot's own copy of
@@ -724,8 +729,13 @@ The tracker's gate opens with a candidate one cycle before the candidate can
 open a slot, and the lock covers the opening of ``base``'s slot without a
 packet, so a slot's timer always starts from 0. The admission path (port turn,
 capture and candidate registers, outstanding tables, verdicts and judged
-tags), the flags of the complete test and timeout, and the slot copies of
-``source_count`` and ``timeout_cycles`` stay on the ungated clock.
+tags) and the slot copies of ``source_count`` and ``timeout_cycles`` stay on
+the ungated clock. The flags of the complete test and timeout are clocked
+with ``base`` behind the timing gate: both tests need ``base``'s slot filling,
+and a slot that fills keeps the gate open for the cycle after, so a closed
+gate holds both flags at 0 as the ungated clock would (an RTL assertion). On
+the ungated clock the test's launch and capture registers hung on different
+branches of the top's tree, which cost setup at SS.
 
 With no packets and no frame in the buffer every root gate is closed, and the
 lane selects stay low because they follow the ports' open packets, not the

@@ -188,8 +188,8 @@ module frame_tracker
   // Slot states, timers, presence, watermarks, base and the drain queue move
   // only while a slot is open or a candidate waits, so they stop at idle. A
   // candidate opens the gate a cycle before it can open a slot, and the lock
-  // covers the opening of base's slot without a packet. The flags of the
-  // complete test, the slot copies and the admission path stay ungated.
+  // covers the opening of base's slot without a packet. The slot copies and
+  // the admission path stay ungated.
   logic any_open;
   logic timing_enable;
   logic timing_clk;
@@ -522,13 +522,14 @@ module frame_tracker
   assign base_source_count = slot_source_count[base_slot];
   assign base_filling = locked && slot_filling[base_slot];
 
-  // compare every watermark with base on the signed difference
+  // A valid watermark lies in base to base+3 (the window of the accept, kept
+  // by the release's clear; asserted below on the full difference), so it is
+  // after base exactly when its residue differs from base's. The full 32-bit
+  // compare of every watermark missed setup at SS on the frame-complete test.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       watermark_offset[s] = watermark[s] - base;
-      after_base[s] = watermark_valid[s]
-                   && !watermark_offset[s][FRAME_BITS-1]
-                   && (watermark[s] != base);
+      after_base[s] = watermark_valid[s] && (watermark[s][1:0] != base[1:0]);
       source_passed[s] = base_presence[s]
                       || after_base[s]
                       || (COUNT_BITS'(s) >= base_source_count);
@@ -538,7 +539,12 @@ module frame_tracker
   assign complete_test = base_filling && (&source_passed);
   assign timeout_test = base_filling && (slot_timer[base_slot] >= slot_timeout[base_slot]);
 
-  always_ff @(posedge clk) begin
+  // The flags are clocked with base: both tests need base's slot filling, so
+  // the timing gate is open whenever either flag or its next value is set
+  // (asserted below), and a closed gate holds both at 0 as the ungated clock
+  // would. On the ungated clock the test missed setup at SS by the skew
+  // between the two branches.
+  always_ff @(posedge timing_clk) begin
     if (!rst_n) begin
       complete_flag <= 1'b0;
       timeout_flag <= 1'b0;
@@ -824,6 +830,13 @@ module frame_tracker
       assert (!drain_take || (slot_state[drain_slot] == SLOT_CLOSING));
       assert (!drain_done || (slot_state[drain_done_slot] == SLOT_DRAINING));
       assert (!(judge && cancel_now));
+      // a closed timing gate holds the flags of the complete test at 0
+      assert (timing_enable || !(complete_test || timeout_test || complete_flag || timeout_flag));
+      // the window compare of the complete test equals the full difference
+      for (int s = 0; s < SOURCES; s++) begin
+        assert (after_base[s] == (watermark_valid[s] && !watermark_offset[s][FRAME_BITS-1]
+                                  && (watermark[s] != base)));
+      end
       // the timing gate is open for every change behind it
       assert (timing_enable || !(accept || relock || cancel_now || release_now || (|opening)
                                  || (|timer_enable) || drain_take || drain_done || update_valid
