@@ -953,6 +953,10 @@ module ctb_tb;
 
     relock_on_draining_slot(frame + 10);
     watermark_roles();
+    watermark_bits(32'hFFFF_FFFC, 1, 1'b1);
+    watermark_bits(32'h0000_0000, 2, 1'b0);
+    watermark_bits(32'h7FFF_FFFC, 2, 1'b1);
+    watermark_bits(32'h8000_0000, 1, 1'b0);
 
     $display("frames: restart from 1,000,000,000 to 0");
     frame = 32'd1_000_000_000;
@@ -1002,6 +1006,72 @@ module ctb_tb;
     wait_quiet(700);
     reg_wr(12'h004, 32'd600);
     wait_cycles(40);
+  endtask
+
+  // Every watermark bit decides a complete test. A frame completes only by the
+  // watermarks of the sources that skip it, and each watermark must first
+  // hold its exact value through a compare with a later packet:
+  //  - ordered (first = f, every bit above the two low ones clear in f): each
+  //    source but the holder sends f, then f+2, skipping f+1. A watermark bit
+  //    that reads 1 makes f look newer than f+2, so f+2 is refused, the
+  //    release of f clears the watermark and f+1 times out.
+  //  - reordered (first = f, every bit above the two low ones set in f+3):
+  //    each source but the holder sends f, f+3, then f+1 late, skipping f+2.
+  //    A bit of f+3 that reads 0 makes f+1 look newer, the watermark falls
+  //    back to f+1, the release of f+1 clears it and f+2 times out.
+  // The holder sends nothing until every other packet is judged, then each
+  // frame in order, so f is released only then, and the skipped frame waits
+  // for the holder's packet and the others' watermarks. The slots that open
+  // before the holder sends take the longest timeout, the skipped frame's slot
+  // opens after it with 600 cycles, and the gap after a run exceeds that, so
+  // that a frame left open times out before the next run's packets could
+  // complete it.
+  task automatic watermark_bits(logic [31:0] first, int holder, bit reordered);
+    logic [31:0] complete_before;
+    logic [31:0] timeout_before;
+    logic [31:0] complete_after;
+    logic [31:0] timeout_after;
+    int per_link;
+    per_link = board.sources / 4;
+    $display("frames: watermark bits from %08h, %s, holder source %0d", first,
+             reordered ? "reordered" : "ordered", holder);
+    reg_rd(12'h007, complete_before);
+    reg_rd(12'h008, timeout_before);
+    reg_wr(12'h004, 32'd2047);
+    wait_cycles(40);
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < per_link; k++) begin
+        if (l + 4 * k != holder) begin
+          board.push(board.make_item(l, l + 4 * k, first));
+        end
+      end
+      for (int k = 0; k < per_link; k++) begin
+        if (l + 4 * k != holder) begin
+          board.push(board.make_item(l, l + 4 * k, first + (reordered ? 3 : 2)));
+        end
+      end
+      if (reordered) begin
+        for (int k = 0; k < per_link; k++) begin
+          if (l + 4 * k != holder) begin
+            board.push(board.make_item(l, l + 4 * k, first + 1));
+          end
+        end
+      end
+    end
+    wait_links();
+    wait_cycles(100);
+    reg_wr(12'h004, 32'd600);
+    wait_cycles(40);
+    for (int n = 0; n <= (reordered ? 3 : 2); n++) begin
+      board.push(board.make_item(holder % 4, holder, first + n));
+    end
+    wait_quiet(700);
+    reg_rd(12'h007, complete_after);
+    reg_rd(12'h008, timeout_after);
+    if (complete_after - complete_before != (reordered ? 4 : 3) || timeout_after != timeout_before) begin
+      fail($sformatf("watermark bits from %08h: %0d complete and %0d timed out, expected %0d and 0", first,
+                     complete_after - complete_before, timeout_after - timeout_before, reordered ? 4 : 3));
+    end
   endtask
 
   // every FIFO overflows behind a stalled drain
