@@ -89,7 +89,10 @@ written from the specification. Its twelve runs (`+test=workload`, `idle`,
 `drain`, `frames`, `overflow`, `rx_reset`, `errors`, `timeout`, `registers`,
 `resets`, `sources`, and `rx_reset` again 16 cycles later) cover every
 finding of the plan reviews and the protocol models; `doc/design_review.rst`
-maps each finding to its run. Two benches look inside the design
+maps each finding to its run. In `+test=frames` every source skips a frame
+that then completes by its watermark alone, after an ordered and after a
+reordered later packet, at frame numbers with every upper bit clear and set,
+so that each watermark bit decides a complete test. Two benches look inside the design
 (`make check-inside`): one counts the edges of every root clock gate and
 fails if a gate passes an edge while the links idle or stays shut under
 traffic, and one fails on a verdict given to a port whose `pkt_flush` is high,
@@ -162,15 +165,19 @@ check only as an open item of `signoff/pending`.
   flavors). The second round routes only the nets that it changes.
 - Repair on the top built buffer chains up to 29 deep on the tracker's
   frame registers; the chain tracers search 64 cells deep for that reason.
-- Mutant survivors that no port-level test reaches: toggle synchronizer
-  stages inverted (masked by reset), the bank chip enable held on (power
-  only), a release's watermark clear (needs about 2^31 releases without a
-  relock), a cancel term of one port in the cycle its last beat is captured
-  (the ports cannot place that cycle, and the bench accepts either outcome),
-  a receive drop in the cycle before a receive reset (the interface leaves
-  that count free), and two terms of the receive half's hold in the FIFO
-  reset handshake (they matter only for a reset shorter than the specified
-  8 rx edges).
+- Mutant survivors of the sign-off draw on the release 1.3 RTL (27 of 30
+  caught, and 18 of 20 control mutants) that no port-level test reaches: a
+  toggle synchronizer stage inverted (masked by reset), the bank chip enable
+  held on (power only), the receive front's beat check ignoring a receive
+  reset in its first cycle (the beat register clears one edge later, and no
+  run places a beat in that cycle), a cancel term of one port in the cycle
+  its last beat is captured (the ports cannot place that cycle, and the
+  bench accepts either outcome), and the tracker's timing gate held open by
+  a slot-state term (power only; with that mutation in the RTL, the idle run
+  of `make check-inside` failed with "clock gate
+  u_frame_tracker.u_timing_gate passed 500 edges while idle"). The two watermark-bit mutants that
+  survived the window compare of the frame-complete test are caught by the
+  watermark-bit cases of `+test=frames`.
 - Paths through the bank SRAMs and the partition's two-clock SRAMs rest on
   models that have only a typical corner, so their figures are estimates.
 - The top's drc runs on a fifth of its windows, as the check does for a
