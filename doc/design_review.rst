@@ -495,12 +495,12 @@ Bench runs are named by their ``+test`` argument.
        was built on them. The output arcs are as the view writer gives them,
        so the top's hold repair takes them at 0.85 early; flat timing stands
        in for the boundary. Open: input and output hold still read up to
-       39 ps optimistic at SS.
-     - ``make check-view-timing`` on release 1.2: input setup within 25.8 ps
+       40 ps optimistic at SS.
+     - ``make check-view-timing`` on release 1.3: input setup within 24.5 ps
        at SS (158.6 ps on release 1.1), input hold and output hold up to
-       38.8 and 38.9 ps optimistic at SS, FF within the margin; flat hold
-       on the boundary paths +45.1 ps at SS and +18.4 ps at FF; runs/,
-       Partition view inputs and Release 1.2 build
+       40.2 and 38.9 ps optimistic at SS, FF within the margin; flat hold
+       on the boundary paths +38.9 ps at SS and +17.7 ps at FF; runs/,
+       Partition view inputs and Release 1.3 build
    * - F20
      - medium
      - The ECO frees the ``HB1xp67`` to ``HB4xp67`` delay cells for hold

@@ -11,8 +11,10 @@ under ``u_portN``. The X-engine stream, ``core_clk`` and ``scan_clk`` are on
 the north edge, and the register port, the core reset and the other scan
 ports are on the west edge. The ports are listed in the Mridangam-CTB
 Interface, section Top ports. Every figure below names the run that made it.
-Release 1.2 is the build of record Release 1.2 build in runs/, which
-rebuilt the top from synthesis on the partition of release 1.1. Release 1.1
+Release 1.3 is the build of record Release 1.3 build in runs/, which
+built both levels from an empty build folder by one ``make signoff`` in a
+clean checkout. Release 1.2 (record Release 1.2 build) rebuilt the top
+from synthesis on the partition of release 1.1. Release 1.1
 (record Release 1.1 build) ran the ECO rounds of ``make signoff`` again on
 the routed stages of release 1.0, the clean sign-off build (record Clean
 sign-off build), made by one ``make signoff`` from a clean checkout. The
@@ -158,7 +160,7 @@ registers. The block's insertion is at most 595 ps on ``core_clk`` and 350 ps
 on ``rx_clkN`` at every corner, counted from its ports to the latest
 register, with at most 100 ps of ``core_clk`` skew over both levels. The
 Liberty views carry each clock pin's latency. The table gives the arrivals of
-release 1.2 (``make check-clocks BLOCK=ctb_top`` on the routed levels, with
+release 1.3 (``make check-clocks BLOCK=ctb_top`` on the routed levels, with
 the sign-off extraction).
 
 .. list-table::
@@ -170,39 +172,39 @@ the sign-off extraction).
      - FF
      - limit
    * - ``core_clk`` at the partition pins (top's share)
-     - 294.4 to 304.5
-     - 182.7 to 197.3
+     - 263.7 to 273.9
+     - 155.1 to 170.4
      - 320
    * - ``core_clk``, top's registers, mean / latest
-     - 533.0 / 558.3
-     - 309.3 / 359.2
+     - 503.9 / 531.3
+     - 294.7 / 325.9
      - 595 latest
    * - ``core_clk``, registers of both levels, mean / latest
-     - 533.4 / 588.3
-     - 324.0 / 382.8
+     - 503.6 / 557.6
+     - 300.9 / 355.8
      - 595 latest
    * - ``core_clk`` skew among the top's registers
-     - 61.7
-     - 91.9
+     - 44.8
+     - 59.8
      - 80
    * - ``core_clk`` skew over both levels
-     - 91.7
-     - 115.5
+     - 87.9
+     - 89.7
      - 100
    * - ``rx_clkN`` at the partition pin (top's share)
-     - 51.2 to 64.4
-     - 28.3 to 34.7
+     - 51.0 to 59.0
+     - 28.1 to 32.0
      - 100
    * - ``rx_clkN``, partition's receive registers, latest
-     - 245.8 to 259.1
-     - 145.1 to 151.5
+     - 245.6 to 253.6
+     - 144.9 to 148.8
      - 350 latest
 
 The ``rx_clkN`` figures add the partition's own latest receive register
-(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.2 meets the
+(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.3 meets the
 ``rx_clkN`` limits, the latest ``core_clk`` register and the ``core_clk``
-skew limits at SS, and misses the ``core_clk`` skew limits at FF, as Known
-weaknesses explains.
+skew limits at SS and FF. The partition's own latest ``core_clk`` register
+is over its share of the budget (Known weaknesses).
 
 Interfaces and port budgets
 ===========================
@@ -276,7 +278,7 @@ budgets on the tester clock.
 The MAC drives an AXI4-Stream of 256 bits without backpressure. Its outputs
 must reach the pins at most 0.90 ns after the ``rx_clkN`` edge and hold for at
 least 0 ns after it. Hold on these ports is thin, since flat timing of the
-release 1.2 gives them +69.7 ps at FF in ``func`` and +17.1 ps in ``shift``
+release 1.3 gives them +70.0 ps at FF in ``func`` and +51.0 ps in ``shift``
 (``make check-flat-timing``, its MAC inputs lines).
 The packet format and the checks are in the Mridangam-CTB Interface, section
 MAC receive.
@@ -492,10 +494,10 @@ project stands in for each.
    :widths: 22 43 35
 
    * - item
-     - what the command reads on release 1.1
+     - what the command reads on release 1.3
      - what stands in
    * - hold of the MAC inputs in ``func``
-     - -26.9 ps at SS on 17, -35.7 ps at TT on 41 and -42.5 ps at FF on 151
+     - -21.4 ps at SS on 15, -32.0 ps at TT on 37 and -39.7 ps at FF on 117
        MAC inputs, because its mean clock arrival leaves out the registers
        inside the partitions, where every MAC input is captured, and so counts
        from the ideal receive clock; the top's own insertion to the
@@ -510,25 +512,22 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. Release 1.2 (runs/, Release 1.2 build) gives
-SIGNOFF PASS for the partition, and at the top slack and electrical hold
-the open items. The README lists every target
-with its figure. The following weaknesses matter to you.
+The block is not signed off. Release 1.3 (runs/, Release 1.3 build) gives
+SIGNOFF PASS for the partition, and at the top only the two items above stay
+open, with their ``tool:`` reasons. The README lists every target with its
+figure. The following weaknesses matter to you.
 
-- ``core_clk`` skew is 91.9 ps among the top's registers and 115.5 ps over
-  both levels at FF, against 80 ps and 100 ps. At SS it is 61.7 ps and
-  91.7 ps, and the latest register, 558.3 ps at the top and 588.3 ps over
-  both levels, meets 595 ps.
-- Setup at SS misses by 37.2 ps on one endpoint, the frame-complete test
-  from ``base_frame`` into ``complete_flag`` (890 ps of logic at SS).
+- The partition's latest ``core_clk`` register is 283.8 ps at SS, over its
+  275 ps share of the budget; the block's latest register over both levels
+  is 557.6 ps at SS against 595 ps.
 - In shift, sign-off finds no hold miss at any corner, MAC inputs included,
   and flat timing finds every hold met in both modes.
 - The partition's timing views limit every data input to an 80 ps edge, and
   the top meets that limit. They hold one hold figure for each input and the
-  late clock-to-output arc only, so input and output hold read up to 38.9 ps
+  late clock-to-output arc only, so input and output hold read up to 40.2 ps
   optimistic at SS against flat timing (``make check-view-timing``). Time
   the boundary flat where it matters; on this block flat timing finds every
-  boundary hold met (+45.1 ps at SS, +18.4 ps at FF).
+  boundary hold met (+38.9 ps at SS, +17.7 ps at FF).
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
 - The top's DRC ran on a fifth of its windows, as the check does for a large
@@ -632,7 +631,7 @@ Hand-off figures
 ================
 
 Each figure below names the check and the build that made it. Where a
-figure is not yet taken on release 1.2, the build it comes from is named.
+figure is not yet taken on release 1.3, the build it comes from is named.
 
 Hold-fixing area
 ----------------
@@ -657,14 +656,17 @@ at each corner (``make check-hold-area``, sign-off slack).
      - 8%
      - +8.3 ps at worst, in both modes
    * - ``ctb_top``
-     - 3,242 cells, 4.39% (scan shift 3.72%, SRAM pins 0.43%, boundary
-       0.12%, other 0.11%)
+     - 3,803 cells, 5.98% (scan shift 5.31%, over its 3% sub-budget; SRAM
+       pins 0.43%, boundary 0.14%, other 0.10%)
      - 10%
      - met on every top register; the MAC inputs read a miss in ``func``
        (see Items the sign-off command cannot judge)
 
-The figures are from release 1.2 (``make check-hold-area`` and the sign-off
-runs of its build); the partition is unchanged from release 1.0. The
+The figures are from release 1.3 (``make check-hold-area`` and the sign-off
+runs of its build); the partition is unchanged from release 1.0. The top's
+share rose from 4.39% in release 1.2, since its standard-cell area fell by
+1,046 um2 with the frame-complete test while the shift repair kept its
+cells. The
 partition's share rose from 4.23% in the shift-window build with its ECO
 rounds and the fourth shift repair.
 
@@ -705,18 +707,20 @@ Clocks, SLVT and IR drop
 Insertion and skew per clock and level are in the table of section Clocks.
 The partition alone reads 233.9 ps mean, 283.8 ps latest and 77.7 ps of skew
 on ``core_clk`` and 184.5, 194.6 and 26.1 ps on ``rx_clk`` at SS on release
-1.2 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
+1.3 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
 is 8.8 ps over its 275 ps share of the insertion. No cell of either level is SLVT
-(``make check-vt``). The static IR drop per rail and level is in section
+(``make check-vt`` on release 1.3: 92.8% RVT and 7.2% LVT of 130,226
+cells). The static IR drop per rail and level is in section
 Power.
 
 Cell counts
 -----------
 
 The partition has 16,285 cells after synthesis and 21,912 placed; the top's
-own logic has 37,175 cells after synthesis on release 1.2 (the sign-off
-size check passes), and the two levels hold 94,660 logic cells (the sign-off
-levels check). The
+own logic has 30,277 cells after synthesis on release 1.3 (37,175 on
+release 1.2, before the window compare of the frame-complete test; the
+sign-off size check passes), and the two levels hold 88,022 logic cells
+(the sign-off levels check). The
 Mridangam-CTB Specification, section Sizing, gives the counts by unit at RTL
 freeze against the planned sizes.
 

@@ -470,3 +470,30 @@ fix.
      - 0 router violations, drc passes
      - 7,536.4 standard cells
      - Release 1.2 build
+   * - ctb_top tree stage with a trunk buffer every 50 um on the branch trunks, on the release 1.3 placement (7 threads)
+     - tree, clock arrivals on placement estimates at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.3 build
+   * - ctb_top release 1.3 RTL (window compare of the frame-complete test, flags behind the timing gate) from synthesis on the partition of release 1.2 (7 threads)
+     - sign-off (slack and levels reported against the pending file and partition report of the commit before), own clock and flat timing checks
+     - +8.0
+     - 0
+     - -39.7 at FF, MAC inputs only (``tool:``); flat hold +8.3
+     - 0
+     - 0 router violations, drc passes
+     - 6,490.3 standard cells
+     - Release 1.3 build
+   * - release 1.3 clean build, both levels from an empty build folder (``make -j2 signoff SIGNOFF_ARGS=--record``, 8 and 7 threads)
+     - sign-off (partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 27 checks, only ``tool:`` items open), own checks, ``make handoff``
+     - +8.0
+     - 0
+     - -39.7 at FF, MAC inputs only (``tool:``); flat hold +8.3
+     - 0
+     - 0 router violations, drc passes
+     - 6,490.3 standard cells
+     - Release 1.3 build

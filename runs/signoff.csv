@@ -18,16 +18,16 @@ ctb_port,wire_length_um,270827
 ctb_top,bench_cycles,28111
 ctb_top,bench_line_rate_gbps,400
 ctb_top,bench_steady_percent,69.5
-ctb_top,cell_area_um2,7536.42
+ctb_top,cell_area_um2,6490.35
 ctb_top,core_area_um2,118747
 ctb_top,die_area_um2,124750
-ctb_top,excepted_endpoints,1564
+ctb_top,excepted_endpoints,1518
 ctb_top,exceptions,16
-ctb_top,hold_slack_ns,-0.042568
+ctb_top,hold_slack_ns,-0.039689
 ctb_top,max_delays_ns,1
 ctb_top,period_ns,1
-ctb_top,power_mw,204.512
-ctb_top,setup_slack_ns,-0.037163
-ctb_top,synth_cells,37175
-ctb_top,timed_endpoints,45931
-ctb_top,wire_length_um,694419
+ctb_top,power_mw,204.015
+ctb_top,setup_slack_ns,0.008034
+ctb_top,synth_cells,30277
+ctb_top,timed_endpoints,45685
+ctb_top,wire_length_um,583580

@@ -11,36 +11,34 @@ edge of the top level `ctb_top`.
 
 ![ctb_top routed](runs/ctb_top_route.png)
 
-The picture shows the routed `ctb_top` of release 1.2: the four partitions
+The picture shows the routed `ctb_top` of release 1.3: the four partitions
 in a row along the south edge, the bank row of sixteen SRAMs above them, the
 frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the ECO (runs/, Release 1.2 build).
+(`reports/6_final.png`) after the ECO (runs/, Release 1.3 build).
 
-**Release 1.2, not signed off.** Release 1.2 is the commit that brings this
-README. Its figures come from `make -j2 signoff SIGNOFF_ARGS=--record` at
-the same flow files (runs/, Release 1.2 build), which rebuilt the top from
-synthesis on the partition of release 1.1, and from the runs named in the
-last column of the table. The partition `ctb_port` gives SIGNOFF PASS (28
-checks, drc and lvs included, and 29 with `--release`). The top `ctb_top`
-gives SIGNOFF OPEN with 27 checks passing, where only items of
-`signoff/pending` fail. Setup at SS misses by 37.2 ps on one endpoint, the
-frame-complete test into `complete_flag`; the MAC inputs' hold and
-`port_buffers` are `tool:` items, and every other check passes, drc, lvs,
-gatesim, equiv and mutants among them. With `--release` the top gives
-SIGNOFF FAIL with 28 checks passing on the same items, as that mode allows
-none open. The top's verdict comes from a run
-of its own once the partition's had ended, because inside `make signoff` both
-runs began in the same second on the built levels and the top's `levels`
-check found no report of the partition; `make signoff` now starts the top's
-run after the partition's. The top's ECO now balances its
-registers by the threshold voltage of the tree cells on the extracted
-layout, which took the top's `core_clk` skew at SS from 105.0 ps to 61.7 ps
-and the skew across the hierarchy in flat timing to 87.3 ps; at FF they are
-91.9 ps and 110.4 ps. Release 1.1 (commit 42cffa8) missed setup by 11.5 ps
-on 21 enables of the tracker's presence gates, which release 1.2 takes off
-the verdict logic. Every miss is listed in `signoff/pending` with its figure
-and cause, and the table gives each target's state.
+**Release 1.3, not signed off.** Release 1.3 is the commit that brings this
+README. Its figures come from `make -j2 signoff SIGNOFF_ARGS=--record` in a
+clean checkout at the same flow, RTL and bench files (runs/, Release 1.3
+build), which built both levels from an empty build folder, and from the
+runs named in the last column of the table. The partition `ctb_port` gives
+SIGNOFF PASS (28 checks, drc and lvs included, and 29 with `--release`).
+The top `ctb_top` gives
+SIGNOFF OPEN with 27 checks passing, where only its two `tool:` items
+fail: the MAC inputs' hold, which the command counts from the ideal receive
+clock, and `port_buffers`, which it cannot see inside the partition's
+abstract. Flat timing stands in for the first and the partition's own item
+for the second (Known weaknesses). With `--release`, which allows no item
+open, the top gives SIGNOFF FAIL with 28 checks passing on the same two
+items. Setup at SS is met at both levels and in
+flat timing, and so is the `core_clk` skew at SS and FF per level and across
+the hierarchy at the top. The partition's own `core_clk` share (283.8 ps
+against 275 ps) and the hand-off views' hold figures stay open. Release 1.3
+takes the frame-complete test of release 1.2 (-37.2 ps at SS) onto the two
+low bits of each watermark and clocks its flags behind the timing gate; the
+smaller tracker also brought the top's skew at FF from 91.9 ps to 59.8 ps.
+Every miss is listed in `signoff/pending` with its figure and cause, and the
+table gives each target's state.
 
 **RTL.** The RTL was frozen at commit 1f63b97. Each later change names its
 reason in its commit: root clock gates in every unit (the idle power ratio,
@@ -51,9 +49,11 @@ tracker waiting on a flushing port (a failing bench case), a two-entry
 output stage that keeps `xe_tready` off every clock-gate enable (tree-stage
 setup, -97.7 ps at SS), a register copy of `stat_addr` beside each partition
 (flat timing, -249.6 ps at SS), a copy of the slot select in each column
-group of the read return (top setup, -104.1 ps at SS) and presence gates
+group of the read return (top setup, -104.1 ps at SS), presence gates
 that open for every judged descriptor aimed at their slot (top setup,
--11.5 ps at SS).
+-11.5 ps at SS), and the frame-complete test on the two low bits of each
+watermark, with its flags clocked behind the timing gate (top setup,
+-37.2 ps at SS).
 
 ## Targets and results
 
@@ -61,26 +61,26 @@ that open for every judged descriptor aimed at their slot (top setup,
 |---|---|---|---|
 | X-engine line rate on the bench workload | 400 Gb/s | 400.0 Gb/s | bench `+test=workload` |
 | RTL coverage by the bench | 90% lines and branches | ctb_port 100% / 97.9%; ctb_top 100% / 99.0% | sign-off runs |
-| mutants caught | 85%, 70% in control | ctb_port 93.3% / 90.0%; ctb_top 90% / 85% | sign-off runs |
+| mutants caught | 85%, 70% in control | ctb_port 93.3% / 90.0%; ctb_top 90% / 90% (27 of 30, 18 of 20) | sign-off runs |
 | die area (goal) | ctb_port 8,700 um2, ctb_top 127,500 um2 | 8,510 um2 and 124,750 um2, fixed in the settings | sign-off runs |
 | cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized | partition sign-off |
-| cells, whole chip (planned about 94,000 placed) | - | 94,660 logic cells over both levels (34,500 at the top and 15,040 in each partition, the levels check's figure) | top sign-off |
-| cells, top's own logic (planned about 39,700) | sign-off size check | 37,175 synthesized (size check passes) | top sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top -37.2 ps at SS on 1 endpoint, the frame-complete test into `complete_flag`: **missed** | sign-off runs |
-| hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -42.6 ps at FF on 154 (a `tool:` item, see Known weaknesses) | sign-off runs, `make check-flat-timing` |
-| flat timing across the hierarchy | >= 0 | func: setup -37.2 ps at SS (the frame-complete test); hold met at every corner in both modes (+12.8 / +16.6 / +8.3 ps at SS / TT / FF in func); MAC inputs +69.7 ps at FF in func and +17.1 ps in shift; core_clk skew at FF: **missed** | `make check-flat-timing` |
+| cells, whole chip (planned about 94,000 placed) | - | 88,022 logic cells over both levels (27,862 at the top and 15,040 in each partition, the levels check's figure) | top sign-off |
+| cells, top's own logic (planned about 39,700) | sign-off size check | 30,277 synthesized (size check passes; 37,175 before the window compare of release 1.3) | top sign-off |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top +8.0 ps at SS | sign-off runs |
+| hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -39.7 ps at FF on 117 in sign-off (a `tool:` item, see Known weaknesses), +70.0 ps at FF in flat timing | sign-off runs, `make check-flat-timing` |
+| flat timing across the hierarchy | >= 0 | met in both modes at every corner: func setup +14.4 ps at SS, hold +10.7 / +11.1 / +8.3 ps at SS / TT / FF; MAC inputs +70.0 ps at FF in func and +51.0 ps in shift; core_clk skew 87.0 / 82.7 / 84.7 ps over 30,287 registers | `make check-flat-timing` |
 | clock-pin slew at TT | 60 ps | both levels met | sign-off runs |
-| rx_clk insertion and skew | 350 ps, 80 ps | top share 51.2 to 64.4 ps, partition 194.6 ps latest at SS (259.1 ps in all); partition skew 26.1 ps | `make check-clocks` |
-| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 533.0 / 558.3 ps; across the hierarchy 533.4 / 588.3 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
-| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 61.7 ps at SS and 91.9 ps at FF; across the hierarchy 91.7 ps at SS and 115.5 ps at FF (flat timing over 30,287 registers: 87.3 / 93.8 / 110.4 ps at SS / TT / FF): met at SS, **missed** at FF | `make check-clocks`, `make check-flat-timing` |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 4.39% | `make check-hold-area` |
+| rx_clk insertion and skew | 350 ps, 80 ps | top share 51.0 to 59.0 ps, partition 194.6 ps latest at SS (253.6 ps in all); partition skew 26.1 ps | `make check-clocks` |
+| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 503.9 / 531.3 ps; across the hierarchy 503.6 / 557.6 ps at SS: met at the top and across the hierarchy, partition share **missed** | `make check-clocks` |
+| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 44.8 ps at SS and 59.8 ps at FF; across the hierarchy 87.9 ps at SS and 89.7 ps at FF (flat timing over 30,287 registers: 87.0 / 82.7 / 84.7 ps at SS / TT / FF): met | `make check-clocks`, `make check-flat-timing` |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 5.98% (its scan-shift share 5.31% against a 3% sub-budget) | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
 | data-pin slew | 320 ps | both levels met; the partitions' views limit every data input to an 80 ps edge, which the top's repair and sign-off meet | sign-off runs |
 | static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.70% and 1.61% | sign-off runs, `make check-ir-share` |
 | idle to full-load standard-cell power at TT | <= 15% | 14.9% for the chip (3.674 mW idle, 24.702 mW at full load; partition 19.6%, top 11.7%), every pin annotated from the bench | `make check-power-ratio` on release 1.2 |
-| SLVT share of cells | <= 25% | 0% (92.0% RVT, 8.0% LVT of 139,642 cells) | `make check-vt` |
-| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,065 s beside other runs, within its one-hour limit | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | FF within the margin; at SS input setup within 25.8 ps, input hold and output hold up to 38.8 and 38.9 ps optimistic; at TT input hold 25.8 ps: **missed** | `make check-view-timing` on release 1.2 |
+| SLVT share of cells | <= 25% | 0% (92.8% RVT, 7.2% LVT of 130,226 cells) | `make check-vt` |
+| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,407 s beside other runs, within its one-hour limit | `make check-scan` |
+| hand-off views against flat timing | 25 ps on boundary paths | FF within the margin; at SS input setup within 24.5 ps, input hold and output hold up to 40.2 and 38.9 ps optimistic; at TT input hold 27.0 ps: **missed** | `make check-view-timing` in `make handoff` |
 
 ## Verification
 
@@ -118,45 +118,34 @@ check only as an open item of `signoff/pending`.
   arrival leaves out the registers inside hardened blocks, where every
   register that captures a MAC input lies. Sign-off at the top therefore
   reads the top's own insertion to each partition's `rx_clk` pin as a hold
-  miss: -27.1 ps at SS on 18 MAC inputs and -42.6 ps at FF on 154 in
-  `func` on release 1.2 (-137.1 ps at SS on 1,164 in the shift-window
+  miss: -21.4 ps at SS on 15 MAC inputs and -39.7 ps at FF on 117 in
+  `func` on release 1.3 (-137.1 ps at SS on 1,164 in the shift-window
   build). The item is listed with a `tool:` reason and flat timing
   (`make check-flat-timing`, its "MAC inputs" lines), which reads the
   partitions' netlists, stands in. The top's `port_buffers` item is listed
   the same way, since the partition buffers every input behind its pin. In
   `shift` no MAC input misses hold in sign-off.
-- The top's `core_clk` tree misses its skew at FF: 91.9 ps among its
-  registers and 115.5 ps across the hierarchy, against 80 ps and 100 ps. At
-  SS it meets both (61.7 ps and 91.7 ps), and its latest register across the
-  hierarchy is 588.3 ps against 595 ps. The tree stage balances on
-  placement estimates, and routing moves whole branches. The ECO balances
-  the registers again on its extraction at SS by the threshold voltage of
-  the tree cells (runs/, Top clock flavors), but the timing gate's branch
-  has more wire than the others, so it comes 30 ps late at FF while it is
-  balanced at SS, and all its cells already have the low threshold.
 - The partition's latest `core_clk` register is 283.8 ps at SS, 8.8 ps over
   its 275 ps share, on the statistics counters' branch, the deepest tree of
   the partition. Its SRAM read clocks tap the ungated tree behind its
   balancing delay and come 10 to 24 ps after the register mean at SS on the
   routed partition, so the plan's early tap is not met there; hold repair covers
   those inputs.
-- Setup at SS misses by 37.2 ps on one endpoint, the frame-complete test
-  from `base_frame` through the 64 watermark compares and the presence map
-  into `complete_flag`. Its data path takes 890 ps at SS, its launch register
-  hangs on the timing gate's branch and its capture register on the
-  ungated register branch, and it had missed since the routing stage. Giving
-  the low threshold to the regular cells of its worst path, tried on the
-  final database, exposed the next path of the reduction and left -26.8 ps,
-  so the test needs fewer levels of logic. Release 1.1 missed by 11.5 ps on
-  the presence gate enables, which release 1.2 takes off the verdict logic.
 - The partition's views hold one setup and one hold figure for each input,
   taken with a BUFx4 at the pin, and clock-to-output arcs from the late
   paths. The views now limit every data input to an 80 ps edge, which the
-  top meets, so input setup agrees with flat timing within 25.8 ps, but
-  input hold and output hold read up to 38.8 ps and 38.9 ps optimistic at
-  SS. The top's hold repair takes the partitions' arcs at 0.85 early for
-  that reason, and flat timing finds every boundary hold met (+45.1 ps at
-  SS and +18.4 ps at FF on the boundary paths).
+  top meets, so input setup agrees with flat timing within 24.5 ps, but
+  input hold and output hold read up to 40.2 ps and 38.9 ps optimistic at
+  SS on release 1.3. The top's hold repair takes the partitions' arcs at
+  0.85 early for that reason, and flat timing finds every boundary hold met
+  (+38.9 ps at SS and +17.7 ps at FF on the boundary paths).
+- The frame-complete test compares each valid watermark with `base` on its
+  two low bits. That rests on an invariant, that every valid watermark lies
+  in `base` to `base`+3, which an RTL assertion checks against the full
+  32-bit difference on every cycle of every bench run; no formal proof of
+  the invariant was run. Moving its flags behind the timing gate rests on a
+  second assertion, that a closed gate holds both flags and their next
+  values at 0.
 - The first ECO round at the top routes every signal net again, apart from
   the clock nets, because routing only the changed nets stopped on a
   scan-enable pin without an access point (DRT-1231) and the retry left 378
@@ -216,9 +205,10 @@ partition runs at 8 threads and the top at 7, pinned in the Makefile,
 since placement and routing repeat exactly only at a fixed thread count.
 Release 1.0 took about 4.5 hours from a clean checkout up to the own checks,
 most of it in the top's routing, ECO rounds and DRC (runs/, Clean sign-off
-build). The top of release 1.2 took 2.0 hours from synthesis through its ECO
-rounds on 7 threads beside other runs, its sign-off about half an hour and
-the own checks about an hour (runs/, Release 1.2 build). It runs outside CI.
+build). Release 1.3 took 2 hours 53 minutes from an empty build folder to
+the top's final database beside other runs, the top's sign-off 31 minutes
+and the own checks about an hour, the top's scan simulation 1,407 s of it
+(runs/, Release 1.3 build). It runs outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
 
@@ -227,9 +217,10 @@ goes to `build/`.
 `make handoff` writes the hand-off of each level to `build/handoff/<level>/`
 from its final stages, without a sign-off run, and then runs the view timing
 check. A file is remade only when the content of its inputs changes. On the
-built stages of release 1.2 it took 45 s for `ctb_port` and 524 s for
-`ctb_top` (the top's views included) beside both levels' sign-off runs, and
-1,739 s with the view timing check; release 1.1 took 311 s and 2,162 s on a
+built stages of release 1.3 it took 67 s for `ctb_port` and 383 s for
+`ctb_top` (the top's views included) beside the top's sign-off run, and
+about 22 minutes with the view timing check; release 1.2 took 45 s and
+524 s (1,739 s with the check), release 1.1 took 311 s and 2,162 s on a
 more heavily loaded machine, and the shift-window build 54 s and 278 s at
 four threads on an idle machine.
 
