@@ -463,12 +463,12 @@ bumps is outside it.
      - 2%
      - 0.87%
      - 0.83%
-     - release 1.2 sign-off
+     - release 1.3 sign-off
    * - both added
      - 3%
      - 1.70%
      - 1.61%
-     - ``make check-ir-share`` on release 1.2
+     - ``make check-ir-share`` on release 1.3
 
 The analysis takes 4 mW for each ``fakeram_256x128`` (64 mW for the bank
 row) and 1.5 mW for each ``fakeregfile_64x64`` (6 mW for each partition), as
@@ -476,9 +476,9 @@ the specification does, and standard-cell power from the ``workload`` bench
 run. The SRAM Liberty models, which are typical only, give 2.18 mW for a bank
 and 3.9 mW for a two-clock SRAM on the same workload at TT (sign-off power
 runs of both levels), so budget your supply for the larger figure.
-Standard-cell power of the whole block at TT on release 1.2 is 24.7 mW at
-full load and 3.67 mW at idle (``make check-power-ratio``, every pin
-annotated from the bench). The idle figure is 14.9% of full load against the
+Standard-cell power of the whole block at TT on release 1.3 is 24.2 mW at
+full load and 3.53 mW at idle (``make check-power-ratio``, every pin
+annotated from the bench). The idle figure is 14.6% of full load against the
 specification's 15%; it was 16.9% on the closure build and 59.1% on run B,
 before the root gates.
 
@@ -690,16 +690,16 @@ the bench's activity (``make check-power-ratio`` on the routed netlists):
      - 2.499
      - 19.6%
    * - ``ctb_top``, own cells
-     - 1.717
-     - 14.708
-     - 11.7%
+     - 1.574
+     - 14.195
+     - 11.1%
    * - chip (four copies and the top)
-     - 3.674
-     - 24.702
-     - 14.9% (limit 15%)
+     - 3.530
+     - 24.189
+     - 14.6% (limit 15%)
 
-The figures are from release 1.2. Release 1.1 gave 14.6% for the chip, and
-the shift-window build 14.5%.
+The figures are from release 1.3. Release 1.2 gave 14.9% for the chip,
+release 1.1 14.6%, and the shift-window build 14.5%.
 
 Clocks, SLVT and IR drop
 ------------------------

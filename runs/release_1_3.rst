@@ -231,15 +231,12 @@ Own checks
      - pass
      - 0% (92.8% RVT, 7.2% LVT of 130,226 cells)
    * - power ratio
-     - not taken
-     - the check was still building its netlist bench when this record was
-       written; release 1.2 gave 14.9% for the chip, and the partition is
-       unchanged
+     - pass
+     - chip 14.6% (3.530 mW idle, 24.189 mW at full load), partition 19.6%,
+       top 11.1% (1.574 and 14.195 mW), every pin annotated
    * - IR share
-     - not taken
-     - it runs after the power ratio; release 1.2 gave 1.696% and 1.608%
-       against 3%, with the top's drop in release 1.3's sign-off
-       0.87% on VDD
+     - pass
+     - VDD 0.824% + 0.872% = 1.696%, VSS 0.774% + 0.835% = 1.608%
    * - view timing (``make handoff``)
      - open
      - FF within the margin; at SS input setup within 24.5 ps, input hold

@@ -77,7 +77,7 @@ watermark, with its flags clocked behind the timing gate (top setup,
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | sign-off runs |
 | data-pin slew | 320 ps | both levels met; the partitions' views limit every data input to an 80 ps edge, which the top's repair and sign-off meet | sign-off runs |
 | static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.70% and 1.61% | sign-off runs, `make check-ir-share` |
-| idle to full-load standard-cell power at TT | <= 15% | 14.9% for the chip (3.674 mW idle, 24.702 mW at full load; partition 19.6%, top 11.7%), every pin annotated from the bench | `make check-power-ratio` on release 1.2 |
+| idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.530 mW idle, 24.189 mW at full load; partition 19.6%, top 11.1%), every pin annotated from the bench | `make check-power-ratio` |
 | SLVT share of cells | <= 25% | 0% (92.8% RVT, 7.2% LVT of 130,226 cells) | `make check-vt` |
 | scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,407 s beside other runs, within its one-hour limit | `make check-scan` |
 | hand-off views against flat timing | 25 ps on boundary paths | FF within the margin; at SS input setup within 24.5 ps, input hold and output hold up to 40.2 and 38.9 ps optimistic; at TT input hold 27.0 ps: **missed** | `make check-view-timing` in `make handoff` |
@@ -207,7 +207,8 @@ Release 1.0 took about 4.5 hours from a clean checkout up to the own checks,
 most of it in the top's routing, ECO rounds and DRC (runs/, Clean sign-off
 build). Release 1.3 took 2 hours 53 minutes from an empty build folder to
 the top's final database beside other runs, the top's sign-off 31 minutes
-and the own checks about an hour, the top's scan simulation 1,407 s of it
+and the own checks 80 minutes, the top's scan simulation 1,407 s and the
+power ratio's netlist bench about 35 minutes of it
 (runs/, Release 1.3 build). It runs outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
