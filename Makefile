@@ -100,7 +100,7 @@ handoff:
 LEVEL ?= ctb_port
 LEVEL_BUILD = build/$(LEVEL)
 LEVEL_OUT = $(HANDOFF)/$(LEVEL)
-LEVEL_FILES = $(LEVEL).gds $(LEVEL).lef $(foreach corner,SS TT FF,$(LEVEL)_$(corner).lib) \
+LEVEL_FILES = $(LEVEL).gds $(LEVEL).lef $(foreach corner,SS TT FF,$(LEVEL)_$(corner).lib $(LEVEL)_$(corner)_early.lib) \
   $(LEVEL).v $(LEVEL)_pg.v $(LEVEL).spef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
 .PHONY: handoff-level
 handoff-level: $(LEVEL_OUT)/SHA256SUMS
@@ -121,7 +121,7 @@ $(LEVEL_OUT)/$(LEVEL)_pg.v: $(LEVEL_BUILD)/6_final_pg.v
 	@mkdir -p $(LEVEL_OUT)
 	cp $< $@
 
-$(addprefix $(LEVEL_OUT)/,$(LEVEL).lef $(foreach corner,SS TT FF,$(LEVEL)_$(corner).lib)): $(LEVEL_OUT)/%: $(LEVEL_BUILD)/%
+$(addprefix $(LEVEL_OUT)/,$(LEVEL).lef $(foreach corner,SS TT FF,$(LEVEL)_$(corner).lib $(LEVEL)_$(corner)_early.lib)): $(LEVEL_OUT)/%: $(LEVEL_BUILD)/%
 	@mkdir -p $(LEVEL_OUT)
 	cp $< $@
 

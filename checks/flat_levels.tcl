@@ -18,7 +18,8 @@ if {$port_view eq ""} {
   set inputs [list $top_netlist $top_spef $port_netlist {*}$port_spefs]
 } else {
   set netlists [list $top_netlist]
-  set inputs [list $top_netlist $top_spef $port_view]
+  set port_early_view $::env(VIEW_EARLY_LIBERTY)
+  set inputs [list $top_netlist $top_spef $port_view $port_early_view]
 }
 foreach file $inputs {
   if {![file exists $file]} {
@@ -63,8 +64,9 @@ if {$port_view eq ""} {
   read_verilog $top_netlist
   read_verilog $port_netlist
 } else {
-  puts "$label: top $top_netlist, partition view $port_view"
-  read_liberty $port_view
+  puts "$label: top $top_netlist, partition view $port_view, early view $port_early_view"
+  read_liberty -max $port_view
+  read_liberty -min $port_early_view
   read_verilog $top_netlist
 }
 if {![link_design ctb_top]} {

@@ -6,8 +6,8 @@ out=${VIEW_OUT:-build/checks/view_timing}
 corners=${VIEW_CORNERS:-SS TT FF}
 limit=${VIEW_TIMEOUT:-1800}
 views=${VIEW_VIEWS:-build/handoff/ctb_port}
-# Allow 25 ps, the 5% derate that the top puts once more on a 500 ps clock-to-output arc of a view whose arcs already
-# carry the partition's own derate
+# Allow 25 ps, since a view holds one figure for each input check and one table for each output edge, taken from the worst
+# path at the edges that the view bounds, where flat timing takes each path at the edge it gets
 export VIEW_MARGIN=${VIEW_MARGIN:-25}
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/handoff/ctb_top/ctb_top.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/handoff/ctb_top/ctb_top.spef}
@@ -46,13 +46,14 @@ session() {
 failed=0
 for corner in $corners; do
   view=$views/ctb_port_$corner.lib
-  echo "view timing $corner: view $view, margin $VIEW_MARGIN ps"
-  if [ ! -f "$view" ]; then
-    echo "view timing $corner: $view is missing"
+  early=$views/ctb_port_${corner}_early.lib
+  echo "view timing $corner: view $view, early view $early, margin $VIEW_MARGIN ps"
+  if [ ! -f "$view" ] || [ ! -f "$early" ]; then
+    echo "view timing $corner: $view or $early is missing"
     failed=1
     continue
   fi
-  export VIEW_LIBERTY=$view VIEW_TABLE=$out/flat_$corner.tsv VIEW_FLAT_TABLE=$out/flat_$corner.tsv
+  export VIEW_LIBERTY=$view VIEW_EARLY_LIBERTY=$early VIEW_TABLE=$out/flat_$corner.tsv VIEW_FLAT_TABLE=$out/flat_$corner.tsv
   rm -f "$VIEW_TABLE"
   if ! session flat "$corner" "$out/flat_$corner.log"; then
     failed=1

@@ -96,13 +96,15 @@ $(FLOW_BUILD)/$(BLOCK)_%.lib: $(FLOW_STAMPS)/views.sha
 	$(FLOW_ENV) STAGE=views CORNERS=$* $(FLOW_OPENROAD) -log $(FLOW_LOGS)/views_$*.log flow/lib/stage.tcl
 
 $(FLOW_BUILD)/$(BLOCK).lef: $(FLOW_BUILD)/$(BLOCK)_SS.lib
+$(FLOW_BUILD)/$(BLOCK)_%_early.lib: $(FLOW_BUILD)/$(BLOCK)_%.lib ;
 
 # Partition views for the top, from the partition's latest database
 # A routed partition gets its ECO and views stages; a placed one or one with a tree is abstracted for the top.
 ifeq ($(BLOCK),ctb_top)
 PARTITION_BUILD = build/ctb_port
 PARTITION_DB = $(firstword $(wildcard $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/4_cts.odb $(PARTITION_BUILD)/3_place.odb))
-PARTITION_VIEWS = $(PARTITION_BUILD)/ctb_port.lef $(foreach corner,SS TT FF,$(PARTITION_BUILD)/ctb_port_$(corner).lib)
+PARTITION_VIEWS = $(PARTITION_BUILD)/ctb_port.lef \
+  $(foreach corner,SS TT FF,$(PARTITION_BUILD)/ctb_port_$(corner).lib $(PARTITION_BUILD)/ctb_port_$(corner)_early.lib)
 FLOW_LIB += $(PARTITION_VIEWS)
 FLOW_ENV += PARTITION_BUILD=$(PARTITION_BUILD)
 $(FLOW_STAMPS)/floorplan.sha: $(PARTITION_VIEWS)
@@ -131,6 +133,7 @@ $(PARTITION_BUILD)/ctb_port_%.lib: $(FLOW_STAMPS)/partition_views.sha
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/partition_views_$*.log flow/ctb_top/abstract.tcl
 
 $(PARTITION_BUILD)/ctb_port.lef: $(PARTITION_BUILD)/ctb_port_SS.lib
+$(PARTITION_BUILD)/ctb_port_%_early.lib: $(PARTITION_BUILD)/ctb_port_%.lib ;
 endif
 endif
 

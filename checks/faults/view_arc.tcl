@@ -51,3 +51,11 @@ set channel [open $out/ctb_port_SS.lib w]
 puts -nonewline $channel $text
 close $channel
 puts "view arc fault: wrote $out/ctb_port_SS.lib from $view with the $pin arc $shift ps"
+
+# Take the early view as it is
+set early [file rootname $view]_early.lib
+if {![file exists $early]} {
+  puts "view arc fault: $early is missing"
+  exit 1
+}
+file copy -force $early $out/ctb_port_SS_early.lib

@@ -345,6 +345,60 @@ foreach inst [$block_db getInsts] {
 }
 puts "upsized $upsized tree buffers that drive gate copies"
 
+# Split each wide trunk net of the tree between clones of its buffer
+# The builder hung 13 leaf buffers over 81 um on one statistics trunk buffer, and raising late leaves brought it to 27.
+# Routed, its far leaves took their edge 31 ps after its near ones, which placement estimates had shown as 8 ps, and the
+# flops below them were the partition's latest (283.8 ps at SS). A net with at least min_loads loads over more than span
+# is cut into parts of at most fanout loads within span, and each part gets a clone of the buffer at its centre.
+proc split_trunks {min_loads fanout span} {
+  set block_db [ord::get_db_block]
+  set split 0
+  foreach inst [$block_db getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set trunk [[$inst findITerm Y] getNet]
+    set entries {}
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend entries [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    if {[llength $entries] < $min_loads} {
+      continue
+    }
+    set parts [bisect $entries $fanout $span]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set part_number 0
+    foreach part [lrange $parts 1 end] {
+      incr part_number
+      set group [lindex $part 0]
+      set clone [odb::dbInst_create $block_db [$inst getMaster] "[$inst getName]_part$part_number"]
+      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      set clone_net [odb::dbNet_create $block_db "[$trunk getName]_part$part_number"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm Y] connect $clone_net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation {*}[centre $group]
+      $clone setPlacementStatus PLACED
+    }
+    $inst setLocation {*}[centre [lindex $parts 0 0]]
+    puts "split [$trunk getName] ([llength $entries] loads) into [llength $parts] parts"
+    incr split
+  }
+  puts "split $split wide trunk nets"
+}
+
+set trunk_fanout 16
+set trunk_span [expr {50 * $dbu}]
+split_trunks 8 $trunk_fanout $trunk_span
+
 # Find the net one stage above a clock net, at the input of its buffer or gate
 # Balancing climbs through buffers only, so a sink behind nested gates stays behind all of them. The SRAM tap search may
 # cross the leaf gates, and no search climbs above the root of a branch.
@@ -607,6 +661,9 @@ foreach clock {rx_clk core_clk} {
   }
 }
 puts "balanced the trees with $pads buffers and [llength [lsort -unique $raised]] raised leaves"
+
+# Split the wide trunk nets again, since raised leaves widen them
+split_trunks $trunk_fanout $trunk_fanout $trunk_span
 
 # Delay the early branches of each clock once, just ahead of their root
 # Each branch is balanced within itself, so a branch that is early as a whole takes a chain of small buffers between the clock

@@ -29,7 +29,7 @@ read_db $database
 set_rc
 set stage_number [scan [file tail $database] %d]
 
-# Read the functional constraints with driving cells on the data inputs only
+# Read the functional constraints without driving cells, port delays counted from the clock ports
 source flow/lib/view_procs.tcl
 set sdc_view $build/abstract_$corner.sdc
 write_view_sdc $sdc_func $sdc_view
@@ -50,12 +50,5 @@ if {$stage_number >= 3} {
   estimate_parasitics -placement
 }
 
-# Record the mean clock arrival at the registers of each clock, which the top's tree allows for
-write_insertion_record $build/${design}_$corner.insertion
-
-# Write the timing view of this corner, and the LEF once
-write_view $design $corner $build/${design}_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
-}
-puts "wrote views of $design at $corner in $build"
+# Write the views of this corner, and the abstract once
+write_views $design $corner $build

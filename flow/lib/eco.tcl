@@ -354,14 +354,6 @@ if {$eco_step eq "refine"} {
   repair_timing -setup -setup_margin $refine_setup_margin -repair_tns 100 -skip_gate_cloning
 }
 
-# Take the partitions' clock-to-output arcs early in the top's hold repair
-# The partition view holds the late arc of each output only. Flat timing of the release 1.1 build read the top's boundary
-# holds up to 38.7 ps short of the view's at SS, 2,551 of 2,696 output paths by more than 25 ps (runs/, Release 1.1
-# build). At 0.85 the arcs lose about 30 ps more at SS and 20 ps at FF, which the repair then leaves on those paths.
-if {$block eq "ctb_top"} {
-  set_timing_derate -early 0.85 -cell_delay [get_lib_cells */ctb_port]
-}
-
 # Free the hold buffers
 unset_dont_use $hold_cells
 
