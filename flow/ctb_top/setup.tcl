@@ -146,3 +146,15 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 
 # Layout
 set hard_macros {ctb_port}
+
+# Partition views
+# The common settings read each corner's late view of the partition. Its early view, with the shortest clock-to-output
+# paths, is read here for minimum delays, so that hold repair at the top starts from the partition's early arcs.
+if {[info exists partition_build]} {
+  foreach corner $corners {
+    set early_view $partition_build/ctb_port_${corner}_early.lib
+    if {[file exists $early_view]} {
+      read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] -min $early_view
+    }
+  }
+}

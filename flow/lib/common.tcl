@@ -76,13 +76,10 @@ if {$block eq "ctb_top"} {
     if {![file exists $view]} {
       continue
     }
-    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    set early_view $partition_build/ctb_port_${corner}_early.lib
-    if {[file exists $early_view]} {
-      read_liberty {*}$corner_option -max $view
-      read_liberty {*}$corner_option -min $early_view
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $view
     } else {
-      read_liberty {*}$corner_option $view
+      read_liberty $view
     }
   }
 }
