@@ -487,20 +487,19 @@ Bench runs are named by their ``+test`` argument.
        above the partition's own falling paths (``pkt_valid``: 434.5 ps in
        the view at 2.88 fF, 391.4 ps timed in the partition at 3.3 fF), so
        output hold reads optimistic at the top.
-     - Partly closed. Buffers beside the slow partition inputs, tried in the
-       ECO, moved the slow edges onto their own inputs (1.305 ns on
-       ``scan_in[0]`` of ``u_port3``, which the view pin had hidden), and
-       were taken out. The views now limit every data input to an 80 ps
-       edge, so the top's repair sharpens each slow edge, and release 1.2
-       was built on them. The output arcs are as the view writer gives them,
-       so the top's hold repair takes them at 0.85 early; flat timing stands
-       in for the boundary. Open: input and output hold still read up to
-       40 ps optimistic at SS.
-     - ``make check-view-timing`` on release 1.3: input setup within 24.5 ps
-       at SS (158.6 ps on release 1.1), input hold and output hold up to
-       40.2 and 38.9 ps optimistic at SS, FF within the margin; flat hold
-       on the boundary paths +38.9 ps at SS and +17.7 ps at FF; runs/,
-       Partition view inputs and Release 1.3 build
+     - Buffers beside the slow partition inputs, tried in the ECO, moved the
+       slow edges onto their own inputs (1.305 ns on ``scan_in[0]`` of
+       ``u_port3``, which the view pin had hidden), and were taken out. The
+       views limit every data input to an 80 ps edge, so the top's repair
+       sharpens each slow edge. They are written without driving cells and
+       with port delays counted from the clock ports, each input's setup and
+       hold are measured with the block's derates over 10 and 80 ps edges,
+       and an early view per corner holds the shortest clock-to-output paths,
+       which the top's stages read for minimum delays.
+     - ``make check-view-timing``: on the release 1.3 levels with the new
+       views, SS within 19.2 ps (input hold +19.2, output hold -12.4 ps;
+       were +40.2 and +38.9 ps), TT and FF pass; runs/, Partition view
+       inputs and Partition view checks
    * - F20
      - medium
      - The ECO frees the ``HB1xp67`` to ``HB4xp67`` delay cells for hold

@@ -746,9 +746,15 @@ instance path of each copy.
      - the abstract with the outline, the pins on their layers, the
        obstructions by layer and the supply pins
    * - Liberty
-     - one timing view for each corner, SS, TT and FF, with each clock pin's
-       latency and each port's setup and hold against it. The clock ports
-       carry no driving cell, because your tree drives them.
+     - two timing views for each corner, SS, TT and FF: ``<level>_SS.lib``
+       with each output's latest clock-to-output delay, and
+       ``<level>_SS_early.lib`` with its earliest. Read the second for
+       minimum delays (``read_liberty -min``) beside the first. Both carry
+       each clock pin's latency and each input's setup and hold against its
+       clock as a table over the input edge, measured with the block's 5%
+       derates at 10 and 80 ps edges. Every data input is limited to an
+       80 ps edge. The views carry no derate of their own on the
+       clock-to-output delays, so derate them as you derate cells.
    * - netlist
      - the final netlist twice, with the physical cells (fill, decap, taps)
        and supply pins, and without them

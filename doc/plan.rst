@@ -610,7 +610,14 @@ pin is 320 ps.
      - 595 ps
 
 Skew is at most 80 ps per domain per level and 100 ps for ``core_clk`` across
-the hierarchy, counted at registers. The tree stage balances the branches on
+the hierarchy, counted at registers. In the partition the tree builder grows
+one tree below each root gate, and the tree stage then splits every trunk net
+that has 8 or more loads spread over more than 50 um between clones of its
+buffer, each at the centre of at most 16 loads, before and after it balances
+the leaves. Placement estimates hide the wire delay of such a net: the far
+leaves of one statistics trunk of 27 loads over 81 um came 31 ps after its
+near ones once routed, and their flops were the partition's latest. The tree
+stage balances the branches on
 placement estimates, and routing moves them by tens of picoseconds, so the
 top's ECO balances once more on each round's extraction at SS. It gives each
 tree cell above the top's registers the low-threshold or the regular flavor,

@@ -229,7 +229,8 @@ four threads on an idle machine.
 |---|---|
 | `<level>.gds` | routed and filled layout; the top's holds the partitions and the SRAMs |
 | `<level>.lef` | abstract with the pins on their layers, each routing layer obstructed over the block, and the `VDD` and `VSS` pins |
-| `<level>_SS.lib`, `<level>_TT.lib`, `<level>_FF.lib` | functional timing view at one corner, with each clock pin's latency and each port's setup, hold or clock-to-output delay against its clock |
+| `<level>_SS.lib`, `<level>_TT.lib`, `<level>_FF.lib` | functional timing view at one corner, with each clock pin's latency, each input's setup and hold against its clock as a table over the input edge, and each output's latest clock-to-output delay |
+| `<level>_SS_early.lib`, `<level>_TT_early.lib`, `<level>_FF_early.lib` | the same view with each output's earliest clock-to-output delay, for minimum delays (`read_liberty -min` beside the view above) |
 | `<level>.v` | final netlist without fill, decap, taps and supply pins |
 | `<level>_pg.v` | final netlist with the physical cells and supply pins |
 | `<level>.spef` | parasitics of the routed layout |
@@ -237,8 +238,12 @@ four threads on an idle machine.
 | `SHA256SUMS` | checksums of the files above |
 
 Each view is written in a session with one corner, from constraints without
-the clock ports' driving cell, because `write_timing_model` counts that cell
-into every arc. The kit has one RC set, so one SPEF serves SS, TT and FF. The
+driving cells and with every port delay counted from its clock port, because
+`write_timing_model` counts a driving cell into every arc. The writer leaves
+out the derates and gives one figure for each input, so each input's setup
+and hold are measured again in the same session with the block's derates at
+10 and 80 ps edges, and written as a table over the input edge (runs/,
+Partition view checks). The kit has one RC set, so one SPEF serves SS, TT and FF. The
 SDC files are the committed constraints as read on the final layout, so each
 port delay names the register whose clock arrival it counts from, and the
 files read without the sign-off command's SDC procedures. They set ps and fF as units. The
