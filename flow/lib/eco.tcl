@@ -335,12 +335,14 @@ report_to eco_${eco_step}_before.rpt {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
 }
 
-# Repair the pins near the slew limit on the extracted parasitics, where the block sets a margin for it
+# Repair the pins near the slew limit on the extracted parasitics, 10% short of the limit where the level sets no margin
 # The tree and routing stages repair slew on estimates, and after routing 8 data pins of the top's release build were up to
-# 49 ps over the 320 ps limit at SS, each on a long net from a small driver.
-if {[info exists eco_slew_margin]} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin 0
+# 49 ps over the 320 ps limit at SS, each on a long net from a small driver. In the partition the scan_mode net, from its
+# input buffer at the north edge to the reset bypass in the south, read 328.9 ps at sign-off once the tree changed.
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 10
 }
+repair_design -slew_margin $eco_slew_margin -cap_margin 0
 
 # Repair the setup misses that the first round's routing left, by sizing and buffering only
 # A gate copy that the repair placed on the shift-window top lay 146 ps of wire and cell from its driver, and sign-off read
