@@ -337,12 +337,15 @@ report_to eco_${eco_step}_before.rpt {
 
 # Repair the pins near the slew limit on the extracted parasitics, 10% short of the limit where the level sets no margin
 # The tree and routing stages repair slew on estimates, and after routing 8 data pins of the top's release build were up to
-# 49 ps over the 320 ps limit at SS, each on a long net from a small driver. In the partition the scan_mode net, from its
-# input buffer at the north edge to the reset bypass in the south, read 328.9 ps at sign-off once the tree changed.
+# 49 ps over the 320 ps limit at SS, each on a long net from a small driver. The repair passes over nets held by case
+# analysis, so scan_mode is freed for it: in the partition its net, from the input buffer at the north edge to the reset
+# bypass in the south, read 328.9 ps at sign-off once the tree changed, and was left alone until freed.
 if {![info exists eco_slew_margin]} {
   set eco_slew_margin 10
 }
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin 0
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair the setup misses that the first round's routing left, by sizing and buffering only
 # A gate copy that the repair placed on the shift-window top lay 146 ps of wire and cell from its driver, and sign-off read
