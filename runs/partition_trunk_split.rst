@@ -57,7 +57,8 @@ B. Before the balancing as well, for nets of 8 or more loads over more than
     balanced the trees with 7 buffers and 2 raised leaves
     split 0 wide trunk nets
 
-Trial B is in ``flow/ctb_port/clock.tcl``.
+Trial B is in ``flow/ctb_port/clock.tcl``, and the release 1.4 partition
+was built with it.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +85,52 @@ Trial B is in ``flow/ctb_port/clock.tcl``.
      - +33.78
 
 The routed trial B had no router violation.
+
+Sign-off
+--------
+
+The first sign-off of the partition with trial B failed one item::
+
+    FAIL  electrical   11 of 13 items passed, 165 s
+            fail slew/func/SS: 2 pins over; worst _15174_/B 0.3289 ns (at most 0.32), _15173_/A 0.3288 ns (at most 0.32)
+
+Both pins hang on the ``scan_mode`` net, which runs from its input buffer at
+the north edge to the reset bypass gates of the receive side in the south.
+The placement is that of every release, and the net passed in release 1.3;
+its new routing took it over. The ECO's extraction read 328.7 ps as well,
+but the partition's ECO repaired no slew, and a repair with the top's 10%
+margin left the net alone too: it passes over nets held by case analysis,
+and ``scan_mode`` is 0 in the functional constraints. With ``scan_mode``
+freed around it, the repair buffered the net to 37.9 ps. The ECO now repairs
+slew at both levels (10% short of the limit where the level sets no margin)
+with ``scan_mode`` freed. The partition's ECO then inserted 173 and 2 hold
+buffers in its two rounds (173 and 1 before). Its views changed in 24 check
+tables: by up to 18.7 ps on ``cfg_channel_group[4]``, which took the second
+buffer of the second round, by up to 1.3 ps on ``cfg_channel_group[3]`` and
+by at most 0.21 ps elsewhere. Its sign-off passed ``electrical`` with 13 of 13
+items.
+
+``make check-clocks BLOCK=ctb_port`` on the signed-off partition::
+
+    clock targets func SS: ok    core_clk                  5386 registers  insertion mean  227.9 max  255.5 ps  skew  49.9 ps (at most 80)
+    clock targets func SS: ok    core_clk                 insertion max  255.5 ps at the registers (at most 275)
+    clock targets func FF: ok    core_clk                  5386 registers  insertion mean  136.7 max  162.5 ps  skew  53.1 ps (at most 80)
+    clock targets func SS: ok    rx_clk                     773 registers  insertion mean  184.3 max  194.0 ps  skew  26.7 ps (at most 80)
+    clock targets ctb_port: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed partition, sign-off extraction (ps)
+     - release 1.3
+     - release 1.4
+   * - ``core_clk`` at SS: mean / latest / skew
+     - 233.9 / 283.8 / 77.7
+     - 227.9 / 255.5 / 49.9
+   * - ``core_clk`` at FF: mean / latest / skew
+     - 140.3 / 185.4 / 67.7
+     - 136.7 / 162.5 / 53.1
+   * - ``rx_clk`` at SS: latest / skew
+     - 194.6 / 26.1
+     - 194.0 / 26.7
+

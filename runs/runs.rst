@@ -497,3 +497,30 @@ fix.
      - 0 router violations, drc passes
      - 6,490.3 standard cells
      - Release 1.3 build
+   * - ctb_port tree with wide trunks split after balancing (trial A), on the release 1.3 placement (8 threads)
+     - routing, register arrivals on the ECO's extraction before repair
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - -
+     - Partition trunk split
+   * - ctb_port tree with wide trunks split before and after balancing (trial B), on the release 1.3 placement (8 threads)
+     - routing, register arrivals on the ECO's extraction before repair
+     - +33.8 (tree stage)
+     - 0
+     - +3.3 (tree stage)
+     - 0
+     - 0 router violations
+     - -
+     - Partition trunk split
+   * - partition views with measured input checks and early views, written from the release 1.3 partition, checked on the release 1.3 levels
+     - view timing check at SS, TT and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Partition view checks
