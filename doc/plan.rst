@@ -1172,6 +1172,40 @@ The rules that the models decided are part of the Mridangam-CTB Interface
 a bench run (Mridangam-CTB Design Review, rows M1 to M6). The timer still
 counts from the slot's opening, for the reason given in Timeout range.
 
+Watermark window proof
+----------------------
+
+The frame-complete test compares each valid watermark with ``base`` on its
+two low bits, which is exact only while every valid watermark lies in
+``base`` to ``base`` + 3. ``make formal-tracker`` proves that invariant with
+SymbiYosys on ``frame_tracker`` at 64 sources, together with the RTL
+assertion that the two-bit compare equals the full 32-bit signed difference.
+It runs k-induction of depth 4 (two core cycles) with Yices, models each clock
+gate's latch as it is (multiclock), and fails on anything but a proof or on a
+run past 3,000 s. The proof takes 10 to 12 minutes and runs outside CI.
+``make formal-tracker-fault`` removes the release's clear of stale watermarks
+from a copy of the RTL and requires a counterexample within 20 solver steps,
+which it finds in about 12 s.
+
+Every input of the tracker is free except ``scan_enable``, which is held at
+0 (see Modes). The two checks are stated for one source that the solver
+picks freely at the start, so they cover every source. Checked together, the
+tracker's own 64 copies left the induction step unanswered after 15 minutes.
+Helper assertions, proved with the checks, state that the candidate's window
+flags and the pending watermark write match the ``base`` that they were
+computed against, and that the timing gate stays open while either waits.
+
+The proof also covers the RTL assertions that need no model of the tracker's
+neighbours: no judgement meets a cancel, a closed timing gate holds the
+complete and timeout flags at 0, a slot's timer reads 0 after its opening,
+and an outstanding table never overflows or pops and cancels in one cycle.
+The others hold only with the port turn counting (one verdict per tag), with
+the lanes retiring only admitted packets (in-flight count, empty table), or
+with the read sequencer taking only the offered slot and finishing only the
+draining one (the filling slot's frame, locked while filling, release of a
+filling ``base``, the drain checks and the timing gate's full enable). They
+are left out of the proof and are checked in simulation only.
+
 Figures
 -------
 

@@ -54,3 +54,41 @@ model-fault-%: model-tool
 	  echo "model: fault $* gave no counterexample (exit $$status)"; exit 1; fi
 	@grep -A2 "error trace for" $(MODEL_BUILD)/faults/$*.log | tail -n 1
 	@echo "model: fault $* found"
+
+# Frame tracker window proof
+
+TRACKER_PROOF := build/formal/tracker_proof
+TRACKER_FAULT := build/formal/tracker_fault
+TRACKER_LIMIT := 3000
+TRACKER_PROGRESS := 'engine_0.*(Checking assertions in step|Trying induction|Status returned|waiting for solver)|summary|DONE'
+
+.PHONY: formal-tracker formal-tracker-fault formal-tool
+
+formal-tool:
+	@command -v sby >/dev/null 2>&1 || { echo "formal: sby is not installed"; exit 1; }
+	@command -v yices-smt2 >/dev/null 2>&1 || { echo "formal: yices-smt2 is not installed"; exit 1; }
+
+# Prove the window of every valid watermark, failing on anything but a proof
+formal-tracker: formal-tool
+	@mkdir -p build/formal
+	@echo "formal: frame tracker proof (limit $(TRACKER_LIMIT) s, log $(TRACKER_PROOF).log)"
+	@{ timeout $(TRACKER_LIMIT) sby -f formal/frame_tracker.sby -d $(TRACKER_PROOF) proof; echo $$? > $(TRACKER_PROOF).rc; } 2>&1 \
+	  | tee $(TRACKER_PROOF).log | grep -E --line-buffered $(TRACKER_PROGRESS)
+	@status=$$(cat $(TRACKER_PROOF).rc); \
+	if [ $$status -eq 124 ]; then echo "formal: frame tracker proof ran past $(TRACKER_LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(TRACKER_PROOF).log; then \
+	  echo "formal: frame tracker proof not closed (exit $$status)"; exit 1; fi
+	@echo "formal: frame tracker proof passed"
+
+# Check that the proof fails once the release no longer clears stale watermarks
+formal-tracker-fault: formal-tool
+	@mkdir -p $(TRACKER_FAULT)
+	@echo "formal: fault, release without the clear of stale watermarks"
+	sed '/end else if (release_now && !after_base\[s\]) begin/,+1d' rtl/frame_tracker.sv > $(TRACKER_FAULT)/frame_tracker.sv
+	! grep -q 'release_now && !after_base' $(TRACKER_FAULT)/frame_tracker.sv
+	@{ timeout $(TRACKER_LIMIT) sby -f formal/frame_tracker.sby -d $(TRACKER_FAULT)/run fault; echo $$? > $(TRACKER_FAULT)/run.rc; } 2>&1 \
+	  | tee $(TRACKER_FAULT)/run.log | grep -E --line-buffered $(TRACKER_PROGRESS)
+	@status=$$(cat $(TRACKER_FAULT)/run.rc); \
+	if [ $$status -ne 2 ] || ! grep -q "failed assertion .*frame_tracker_proof.sv" $(TRACKER_FAULT)/run.log; then \
+	  echo "formal: fault gave no counterexample (exit $$status)"; exit 1; fi
+	@echo "formal: fault found, trace in $(TRACKER_FAULT)/run/engine_0/trace.vcd"

@@ -97,7 +97,12 @@ so that each watermark bit decides a complete test. Two benches look inside the 
 fails if a gate passes an edge while the links idle or stays shut under
 traffic, and one fails on a verdict given to a port whose `pkt_flush` is high,
 with every register access one cycle shorter. The slot protocol is
-model-checked in two Murphi models (`make model`, outside CI).
+model-checked in two Murphi models (`make model`, outside CI). A
+SymbiYosys proof (`make formal-tracker`, outside CI) shows on the tracker at
+64 sources that every valid watermark lies in `base` to `base`+3 and that the
+frame-complete test's two-bit compare equals the full difference, and
+`make formal-tracker-fault` shows it failing once the release no longer
+clears stale watermarks.
 
 The project's own checks cover what the sign-off command does not judge:
 scan shift through every chain (`make check-scan`), no control output
@@ -140,12 +145,13 @@ check only as an open item of `signoff/pending`.
   0.85 early for that reason, and flat timing finds every boundary hold met
   (+38.9 ps at SS and +17.7 ps at FF on the boundary paths).
 - The frame-complete test compares each valid watermark with `base` on its
-  two low bits. That rests on an invariant, that every valid watermark lies
-  in `base` to `base`+3, which an RTL assertion checks against the full
-  32-bit difference on every cycle of every bench run; no formal proof of
-  the invariant was run. Moving its flags behind the timing gate rests on a
-  second assertion, that a closed gate holds both flags and their next
-  values at 0.
+  two low bits. The invariant behind it, that every valid watermark lies in
+  `base` to `base`+3, is proved on the RTL (`make formal-tracker`), as is
+  the assertion that a closed timing gate holds the complete and timeout
+  flags at 0. The proof holds `scan_enable` at 0, so it covers functional
+  mode only. Nine of the tracker's RTL assertions depend on the port turn,
+  the lanes or the read sequencer and are checked in simulation only (plan,
+  section Watermark window proof).
 - The first ECO round at the top routes every signal net again, apart from
   the clock nets, because routing only the changed nets stopped on a
   scan-enable pin without an access point (DRT-1231) and the retry left 378
@@ -178,7 +184,8 @@ You need the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs a level off), OpenROAD with OpenSTA, Yosys with the slang
 front end, Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). `make model`
-also needs Debian's `rumur` package and a C compiler.
+also needs Debian's `rumur` package and a C compiler, and `make formal-tracker`
+needs SymbiYosys and Yices.
 
 ## Building and testing
 
