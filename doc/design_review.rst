@@ -571,7 +571,9 @@ Bench runs are named by their ``+test`` argument.
        timeout are clocked behind the gate, which is open whenever either
        flag or its next value is set (RTL assertion).
      - ``+test=frames``, ``+test=timeout``, and the tracker's RTL assertions
-       on its gate and on a timer of 0 after each opening
+       on its gate and on a timer of 0 after each opening, both proved with
+       the watermark window by ``make formal-tracker`` (Specification,
+       section Watermark window proof)
    * - A4
      - high
      - The top's new enables carried no reset term, so from a random start a

@@ -1182,7 +1182,7 @@ SymbiYosys on ``frame_tracker`` at 64 sources, together with the RTL
 assertion that the two-bit compare equals the full 32-bit signed difference.
 It runs k-induction of depth 4 (two core cycles) with Yices, models each clock
 gate's latch as it is (multiclock), and fails on anything but a proof or on a
-run past 3,000 s. The proof takes 10 to 12 minutes and runs outside CI.
+run past 3,000 s. The proof takes about 10 minutes and runs outside CI.
 ``make formal-tracker-fault`` removes the release's clear of stale watermarks
 from a copy of the RTL and requires a counterexample within 20 solver steps,
 which it finds in about 12 s.
