@@ -498,8 +498,10 @@ Bench runs are named by their ``+test`` argument.
        which the top's stages read for minimum delays.
      - ``make check-view-timing``: on the release 1.3 levels with the new
        views, SS within 19.2 ps (input hold +19.2, output hold -12.4 ps;
-       were +40.2 and +38.9 ps), TT and FF pass; runs/, Partition view
-       inputs and Partition view checks
+       were +40.2 and +38.9 ps), TT and FF pass; on the 1.4 candidate's
+       levels and views, SS within 18.5 ps, TT and FF pass; runs/,
+       Partition view inputs, Partition view checks and Release 1.4
+       candidate
    * - F20
      - medium
      - The ECO frees the ``HB1xp67`` to ``HB4xp67`` delay cells for hold

@@ -517,17 +517,21 @@ SIGNOFF PASS for the partition, and at the top only the two items above stay
 open, with their ``tool:`` reasons. The README lists every target with its
 figure. The following weaknesses matter to you.
 
-- The partition's latest ``core_clk`` register is 283.8 ps at SS, over its
-  275 ps share of the budget; the block's latest register over both levels
-  is 557.6 ps at SS against 595 ps.
+- In release 1.3 the partition's latest ``core_clk`` register is 283.8 ps at
+  SS, over its 275 ps share of the budget; the block's latest register over
+  both levels is 557.6 ps at SS against 595 ps. The 1.4 candidate's
+  partition reads 255.5 ps (runs/, Release 1.4 candidate).
 - In shift, sign-off finds no hold miss at any corner, MAC inputs included,
   and flat timing finds every hold met in both modes.
 - The partition's timing views limit every data input to an 80 ps edge, and
-  the top meets that limit. They hold one hold figure for each input and the
-  late clock-to-output arc only, so input and output hold read up to 40.2 ps
-  optimistic at SS against flat timing (``make check-view-timing``). Time
-  the boundary flat where it matters; on this block flat timing finds every
-  boundary hold met (+38.9 ps at SS, +17.7 ps at FF).
+  the top meets that limit. Release 1.3's views hold one hold figure for
+  each input and the late clock-to-output arc only, so input and output hold
+  read up to 40.2 ps optimistic at SS against flat timing
+  (``make check-view-timing``); on that release flat timing finds every
+  boundary hold met (+38.9 ps at SS, +17.7 ps at FF). The views that this
+  flow now writes, a late and an early one per corner with measured input
+  checks, agree with flat timing within 25 ps at SS, TT and FF on the 1.4
+  candidate. Read the early view for minimum delays.
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
 - The top's DRC ran on a fifth of its windows, as the check does for a large

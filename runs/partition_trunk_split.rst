@@ -57,8 +57,8 @@ B. Before the balancing as well, for nets of 8 or more loads over more than
     balanced the trees with 7 buffers and 2 raised leaves
     split 0 wide trunk nets
 
-Trial B is in ``flow/ctb_port/clock.tcl``, and the release 1.4 partition
-was built with it.
+Trial B is in ``flow/ctb_port/clock.tcl``, and the partition of the 1.4
+candidate was built with it.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ items.
 
    * - routed partition, sign-off extraction (ps)
      - release 1.3
-     - release 1.4
+     - 1.4 candidate
    * - ``core_clk`` at SS: mean / latest / skew
      - 233.9 / 283.8 / 77.7
      - 227.9 / 255.5 / 49.9

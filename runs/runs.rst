@@ -524,3 +524,21 @@ fix.
      - -
      - -
      - Partition view checks
+   * - 1.4 candidate: ctb_port with the trunk split and the ECO's slew repair with scan_mode freed, on the release 1.3 placement (8 threads)
+     - sign-off (SIGNOFF PASS, 28 checks; 29 with ``--release``), own checks
+     - +25.8
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations, drc passes
+     - 4,306.6 standard cells
+     - Release 1.4 candidate
+   * - 1.4 candidate: ctb_top from synthesis on that partition (``make -j2 signoff SIGNOFF_ARGS=--record``, 7 threads)
+     - sign-off (SIGNOFF FAIL on setup at SS, ``tool:`` items open), own checks
+     - -3.4 on 2 endpoints
+     - -3.5
+     - -82.7 at SS, MAC inputs only (``tool:``); flat hold +9.2
+     - 0
+     - 0 router violations, drc passes
+     - 6,449.3 standard cells
+     - Release 1.4 candidate
