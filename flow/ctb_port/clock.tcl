@@ -350,11 +350,40 @@ puts "upsized $upsized tree buffers that drive gate copies"
 # Routed, its far leaves took their edge 31 ps after its near ones, which placement estimates had shown as 8 ps, and the
 # flops below them were the partition's latest (283.8 ps at SS). A net with at least min_loads loads over more than span
 # is cut into parts of at most fanout loads within span, and each part gets a clone of the buffer at its centre.
+# Only trunks behind a clock gate are split. The five clones on the free core trunk, which toggles at idle, drew 45.5 uW
+# a copy at TT in the idle run, which raised the chip's idle ratio from 14.6% to 15.2%.
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 proc split_trunks {min_loads fanout span} {
   set block_db [ord::get_db_block]
   set split 0
   foreach inst [$block_db getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]] || ![behind_gate $inst]} {
       continue
     }
     set trunk [[$inst findITerm Y] getNet]
