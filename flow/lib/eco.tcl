@@ -347,16 +347,18 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin 0
 set_case_analysis 0 [get_ports scan_mode]
 
-# Repair the setup misses that the first round's routing left, by sizing and buffering only
-# A gate copy that the repair placed on the shift-window top lay 146 ps of wire and cell from its driver, and sign-off read
-# -50.3 ps at SS through it (runs/, Clean sign-off build).
-# The repair aims beyond zero by a margin of each level: on the clean sign-off build the top's refine round left the paths
-# from u_frame_tracker.candidate_frame into the slot presence registers at 0 ps on its own extraction, and sign-off, on
-# its own extraction after the hold repair and routing that follow, read -17.8 ps at SS. The margins stand here rather
-# than in the levels' settings, which every stage of a level reads, so that a change of them reruns the ECO alone.
-set refine_setup_margin [dict get {ctb_port 0 ctb_top 25} $block]
-if {$eco_step eq "refine"} {
-  repair_timing -setup -setup_margin $refine_setup_margin -repair_tns 100 -skip_gate_cloning
+# Repair setup by a margin of each level, with every move in the first round and by cell swaps alone in the second
+# A net that the repair changes has no parasitics until the next extraction (EST-0027), so the repair sees no wire on the
+# buffers that it adds. Only the first round is extracted again, and the second keeps every net as routed, so that its
+# own timing stands. On the 1.4 candidate the second round buffered the fanout of the tracker's candidate_frame[1],
+# read the paths into the slot presence registers at +25.5 ps, and sign-off read -3.4 ps at SS on the same wires. A gate
+# copy that the repair placed on the shift-window top lay 146 ps of wire and cell from its driver, and sign-off read
+# -50.3 ps at SS through it (runs/, Clean sign-off build), so gate cloning stays off in both.
+set setup_margin [dict get {ctb_port 0 ctb_top 25} $block]
+if {$eco_step eq "repair"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
 
 # Free the hold buffers
