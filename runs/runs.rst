@@ -542,3 +542,12 @@ fix.
      - 0 router violations, drc passes
      - 6,449.3 standard cells
      - Release 1.4 candidate
+   * - ECO second round with cell swaps only, on the 1.4 candidate's first-round top database (4 threads)
+     - ECO second round, extracted again (no finish, no sign-off)
+     - +16.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ECO setup rounds
