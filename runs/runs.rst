@@ -551,3 +551,21 @@ fix.
      - -
      - -
      - ECO setup rounds
+   * - release 1.4: ctb_port with the trunk split behind clock gates only and the ECO's setup rounds (``make -j2 signoff SIGNOFF_ARGS=--record``, 8 threads)
+     - sign-off (SIGNOFF PASS, 28 checks), own checks
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations, drc passes
+     - 4,330.2 standard cells
+     - Release 1.4 build
+   * - release 1.4: ctb_top from its floorplan on that partition (same run, 7 threads)
+     - sign-off (FAIL on a stale pending row only, ``tool:`` items open), own checks all pass
+     - +22.7
+     - 0
+     - -50.7 at FF, MAC inputs only (``tool:``); flat hold +9.8
+     - 0
+     - 0 router violations, drc passes
+     - 6,472.0 standard cells
+     - Release 1.4 build

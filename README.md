@@ -11,45 +11,37 @@ edge of the top level `ctb_top`.
 
 ![ctb_top routed](runs/ctb_top_route.png)
 
-The picture shows the routed `ctb_top` of release 1.3: the four partitions
+The picture shows the routed `ctb_top` of release 1.4: the four partitions
 in a row along the south edge, the bank row of sixteen SRAMs above them, the
 frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the ECO (runs/, Release 1.3 build).
+(`reports/6_final.png`) after the ECO (runs/, Release 1.4 build).
 
-**Release 1.3, not signed off.** Release 1.3 is commit 229bea8. Its
-figures come from `make -j2 signoff SIGNOFF_ARGS=--record` in a clean
-checkout at the same flow, RTL and bench files (runs/, Release 1.3 build),
-which built both levels from an empty build folder, and from the runs named
-in the last column of the table. The partition `ctb_port` gives SIGNOFF
-PASS (28 checks, drc and lvs included, and 29 with `--release`). The top
-`ctb_top` gives SIGNOFF OPEN with 27 checks passing, where only its two
-`tool:` items fail: the MAC inputs' hold, which the command counts from the
-ideal receive clock, and `port_buffers`, which it cannot see inside the
-partition's abstract. Flat timing stands in for the first and the
-partition's own item for the second (Known weaknesses). With `--release`,
-which allows no item open, the top gives SIGNOFF FAIL with 28 checks
-passing on the same two items. The partition's own `core_clk` share
-(283.8 ps against 275 ps) and the hand-off views' hold figures stay open in
-release 1.3.
+**Release 1.4, not signed off.** Release 1.4 is the commit that adds this
+paragraph; its flow files are those of commit afbaaf2. Its figures come from
+`make -j2 signoff SIGNOFF_ARGS=--record` in a fresh checkout of that flow
+(runs/, Release 1.4 build), in which the partition's stages through
+placement and the top's synthesis were taken from the candidate's build
+folder because their inputs are unchanged, and every later stage ran. The
+partition `ctb_port` gives SIGNOFF PASS (28 checks). At the top every item
+passed apart from the two `tool:` items, the MAC inputs' hold, which the
+command counts from the ideal receive clock, and `port_buffers`, which it
+cannot see inside the partition's abstract. Flat timing stands in for the
+first and the partition's own item for the second (Known weaknesses). That
+run's verdict was SIGNOFF FAIL only because `signoff/pending` still held
+the 1.4 candidate's setup row, which nothing failed under any more; the
+row was removed, and the top's full sign-off has not been run again since.
+Every own check passed in that run, the idle power ratio at 14.6% and flat
+timing in both modes at every corner among them. The hand-off views of
+release 1.4 have not been written yet (`make handoff` was not run on this
+build).
 
-**The 1.4 candidate, not released.** This commit's flow differs from
-release 1.3: the partition's tree splits its wide trunk nets, the views
-carry measured input checks with the block's derates and come with early
-views, and the ECO repairs slew with `scan_mode` freed (runs/, Release 1.4
-candidate). Its build closed both items that release 1.3 left open: the
-partition's latest `core_clk` register is 255.5 ps at SS (share 275 ps,
-skew 49.9 ps) and the view timing check passes, while the partition gives
-SIGNOFF PASS (28, and 29 with `--release`) and `core_clk` skew across the
-hierarchy fell from 87.0 to 63.0 ps at SS in flat timing. It missed two
-targets that release 1.3 met, so it is not released: setup at SS on the top
-by 3.4 ps on two tracker paths (SIGNOFF FAIL on that item), and the idle
-power ratio at 15.2% against 15%: the partition's clock network took
-0.366 mW at idle against 0.319 mW a copy, most likely from the buffers
-that the trunk split cloned on its ungated core trunk (reasoned, not
-traced). The table gives release 1.3 and the candidate side by side, and
-`signoff/pending` lists each miss of this commit's flow with its figure and
-cause.
+Two flow changes separate release 1.4 from the 1.4 candidate. The
+partition's tree splits only trunks behind a clock gate, since the clones
+on the free core trunk drew 45.5 uW a copy at idle, and the ECO repairs
+setup with buffers in its first round, which is routed and extracted again,
+and by cell swaps alone in its second (runs/, ECO setup rounds). Release
+1.3 (229bea8) stays in the table for comparison.
 
 **RTL.** The RTL was frozen at commit 1f63b97. Each later change names its
 reason in its commit: root clock gates in every unit (the idle power ratio,
@@ -68,7 +60,7 @@ watermark, with its flags clocked behind the timing gate (top setup,
 
 ## Targets and results
 
-| target | limit | release 1.3 | 1.4 candidate | run |
+| target | limit | release 1.3 | release 1.4 | run |
 |---|---|---|---|---|
 | X-engine line rate on the bench workload | 400 Gb/s | 400.0 Gb/s | same RTL and bench | bench `+test=workload` |
 | RTL coverage by the bench | 90% lines and branches | ctb_port 100% / 97.9%; ctb_top 100% / 99.0% | same RTL and bench | sign-off runs |
@@ -77,21 +69,21 @@ watermark, with its flags clocked behind the timing gate (top setup,
 | cells, partition (planned about 16,200) | sign-off size check | 16,285 synthesized | same | partition sign-off |
 | cells, whole chip (planned about 94,000 placed) | - | 88,022 logic cells over both levels (27,862 at the top and 15,040 in each partition, the levels check's figure) | same | top sign-off |
 | cells, top's own logic (planned about 39,700) | sign-off size check | 30,277 synthesized (size check passes; 37,175 before the window compare of release 1.3) | same | top sign-off |
-| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top +8.0 ps at SS | ctb_port +25.8 ps; ctb_top -3.4 ps at SS on 2 endpoints: **missed** | sign-off runs |
-| hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -39.7 ps at FF on 117 in sign-off (a `tool:` item, see Known weaknesses), +70.0 ps at FF in flat timing | ctb_port +10.0 ps; ctb_top: met in shift and on every top register; MAC inputs in func -82.7 ps at SS on 1,020 in sign-off (`tool:`), +55.5 ps at FF in flat timing | sign-off runs, `make check-flat-timing` |
-| flat timing across the hierarchy | >= 0 | met in both modes at every corner: func setup +14.4 ps at SS, hold +10.7 / +11.1 / +8.3 ps at SS / TT / FF; MAC inputs +70.0 ps at FF in func and +51.0 ps in shift; core_clk skew 87.0 / 82.7 / 84.7 ps over 30,287 registers | func setup -3.4 ps at SS (**missed**, the same tracker paths); hold +11.0 / +11.4 / +9.2 ps; MAC inputs +55.5 ps at FF in func and +41.9 ps in shift; core_clk skew 63.0 / 67.8 / 76.1 ps, 542.3 ps latest at SS | `make check-flat-timing` |
+| setup at sign-off (routed, extracted, 5% OCV) | >= 0 | ctb_port +21.7 ps at SS; ctb_top +8.0 ps at SS | ctb_port +32.1 ps; ctb_top +22.7 ps at SS | sign-off runs |
+| hold at SS, TT and FF in both modes | >= 0 | ctb_port +8.3 ps; ctb_top: met in shift and on every top register; MAC inputs in func -39.7 ps at FF on 117 in sign-off (a `tool:` item, see Known weaknesses), +70.0 ps at FF in flat timing | ctb_port +10.0 ps; ctb_top: met in shift and on every top register; MAC inputs in func -50.7 ps at FF on 617 in sign-off (`tool:`), +70.0 ps at FF in flat timing | sign-off runs, `make check-flat-timing` |
+| flat timing across the hierarchy | >= 0 | met in both modes at every corner: func setup +14.4 ps at SS, hold +10.7 / +11.1 / +8.3 ps at SS / TT / FF; MAC inputs +70.0 ps at FF in func and +51.0 ps in shift; core_clk skew 87.0 / 82.7 / 84.7 ps over 30,287 registers | met in both modes at every corner: func setup +7.6 ps at SS, hold +11.1 / +17.5 / +9.8 ps at SS / TT / FF; MAC inputs +70.0 ps at FF in func and +53.2 ps in shift; core_clk skew 59.9 / 63.7 / 66.7 ps over 30,287 registers | `make check-flat-timing` |
 | clock-pin slew at TT | 60 ps | both levels met | both levels met | sign-off runs |
-| rx_clk insertion and skew | 350 ps, 80 ps | top share 51.0 to 59.0 ps, partition 194.6 ps latest at SS (253.6 ps in all); partition skew 26.1 ps | top share 50.9 to 56.4 ps, partition 194.0 ps latest at SS (250.4 ps in all); partition skew 26.7 ps | `make check-clocks` |
-| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 503.9 / 531.3 ps; across the hierarchy 503.6 / 557.6 ps at SS: partition share **missed** | partition 227.9 / 255.5 ps (share met); top's registers 516.5 / 542.0 ps; across the hierarchy 516.1 / 551.0 ps at SS: met | `make check-clocks` |
-| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 44.8 ps at SS and 59.8 ps at FF; across the hierarchy 87.9 ps at SS and 89.7 ps at FF (flat: 87.0 / 82.7 / 84.7 ps at SS / TT / FF): met | partition 49.9 ps at SS and 53.1 ps at FF; top 53.3 ps at SS and 57.9 ps at FF; across the hierarchy 62.8 ps at SS and 80.7 ps at FF (flat: 63.0 / 67.8 / 76.1 ps): met | `make check-clocks`, `make check-flat-timing` |
-| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 5.98% (its scan-shift share 5.31% against a 3% sub-budget) | ctb_port 4.74% (chip ports 1.41% against 1%); ctb_top 5.77% (scan shift 5.02% against 3%) | `make check-hold-area` |
+| rx_clk insertion and skew | 350 ps, 80 ps | top share 51.0 to 59.0 ps, partition 194.6 ps latest at SS (253.6 ps in all); partition skew 26.1 ps | top share 51.1 to 55.4 ps, partition 197.0 ps latest at SS; partition skew 29.6 ps | `make check-clocks` |
+| core_clk insertion | 595 ps | partition 233.9 / 283.8 ps (mean / latest, 8.8 ps over its 275 ps share); top's registers 503.9 / 531.3 ps; across the hierarchy 503.6 / 557.6 ps at SS: partition share **missed** | partition 230.4 / 256.4 ps (share met); top's registers 501.7 / 524.3 ps; across the hierarchy 501.0 / 531.9 ps at SS: met | `make check-clocks` |
+| core_clk skew | 80 ps per level, 100 ps across the hierarchy | partition 77.7 ps; top 44.8 ps at SS and 59.8 ps at FF; across the hierarchy 87.9 ps at SS and 89.7 ps at FF (flat: 87.0 / 82.7 / 84.7 ps at SS / TT / FF): met | partition 51.6 ps at SS and 55.4 ps at FF; top 46.6 ps at SS and 62.3 ps at FF; across the hierarchy 58.6 ps at SS and 62.3 ps at FF (flat: 59.9 / 63.7 / 66.7 ps): met | `make check-clocks`, `make check-flat-timing` |
+| hold-fixing cells | 8% partition, 10% top | ctb_port 5.77% (its chip-port share 2.01% against a 1% sub-budget); ctb_top 5.98% (its scan-shift share 5.31% against a 3% sub-budget) | ctb_port 5.26%; ctb_top 6.05% | `make check-hold-area` |
 | routing, DRC, LVS | clean | both levels: 0 router violations, drc and lvs pass (the top's drc on a fifth of its windows, as the check does for a large die) | same | sign-off runs |
 | data-pin slew | 320 ps | both levels met; the partitions' views limit every data input to an 80 ps edge, which the top's repair and sign-off meet | both levels met | sign-off runs |
-| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.70% and 1.61% | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 1.28% VDD, 0.84% VSS; added 2.11% and 1.61% | sign-off runs, `make check-ir-share` |
-| idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.530 mW idle, 24.189 mW at full load; partition 19.6%, top 11.1%), every pin annotated from the bench | 15.2% for the chip (3.675 / 24.199 mW; partition 21.2%, top 10.9%): **missed** | `make check-power-ratio` |
-| SLVT share of cells | <= 25% | 0% (92.8% RVT, 7.2% LVT of 130,226 cells) | 0% (92.9% RVT, 7.1% LVT of 128,095 cells) | `make check-vt` |
-| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,407 s beside other runs | both levels pass; the top's simulation took 1,856 s beside other runs | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | at SS input hold and output hold up to 40.2 and 38.9 ps optimistic, at TT input hold 27.0 ps: **missed** | pass at SS, TT and FF: within 18.5 ps at SS (input hold +18.5, output hold -12.1 ps), 12.4 ps at TT and 9.9 ps at FF | `make check-view-timing` |
+| static IR drop | 1% partition, 2% top, 3% added | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 0.87% VDD, 0.83% VSS; added 1.70% and 1.61% | ctb_port 0.82% VDD, 0.77% VSS; ctb_top 1.15% VDD, 0.84% VSS; added 1.97% and 1.61% | sign-off runs, `make check-ir-share` |
+| idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.530 mW idle, 24.189 mW at full load; partition 19.6%, top 11.1%), every pin annotated from the bench | 14.6% for the chip (3.543 / 24.200 mW; partition 19.7%, top 11.1%), every pin annotated from the bench | `make check-power-ratio` |
+| SLVT share of cells | <= 25% | 0% (92.8% RVT, 7.2% LVT of 130,226 cells) | 0% of the chip's cells | `make check-vt` |
+| scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,407 s beside other runs | both levels pass | `make check-scan` |
+| hand-off views against flat timing | 25 ps on boundary paths | at SS input hold and output hold up to 40.2 and 38.9 ps optimistic, at TT input hold 27.0 ps: **missed** | not run on this build (the 1.4 candidate's views passed at SS, TT and FF) | `make check-view-timing` |
 
 ## Verification
 
@@ -135,17 +127,17 @@ check only as an open item of `signoff/pending`.
   register that captures a MAC input lies. Sign-off at the top therefore
   reads the top's own insertion to each partition's `rx_clk` pin as a hold
   miss: -21.4 ps at SS on 15 MAC inputs and -39.7 ps at FF on 117 in
-  `func` on release 1.3, and -82.7 ps at SS on 1,020 in the 1.4 candidate,
-  whose views carry each input's hold with the block's derates at a sharp
-  edge. The item is listed with a `tool:` reason and flat timing
+  `func` on release 1.3, and -42.1 ps at SS on 29 and -50.7 ps at FF on
+  617 in release 1.4, whose views carry each input's hold with the block's
+  derates at a sharp edge. The item is listed with a `tool:` reason and flat timing
   (`make check-flat-timing`, its "MAC inputs" lines), which reads the
   partitions' netlists, stands in. The top's `port_buffers` item is listed
   the same way, since the partition buffers every input behind its pin. In
   `shift` no MAC input misses hold in sign-off.
 - In release 1.3 the partition's latest `core_clk` register is 283.8 ps at
   SS, 8.8 ps over its 275 ps share, on the statistics counters' branch,
-  where one trunk buffer drove 27 leaves over 81 um. The 1.4 candidate's
-  trunk split brings it to 255.5 ps. The partition's SRAM read clocks tap the ungated tree behind its
+  where one trunk buffer drove 27 leaves over 81 um. Release 1.4's
+  trunk split brings it to 256.4 ps. The partition's SRAM read clocks tap the ungated tree behind its
   balancing delay and come 10 to 24 ps after the register mean at SS on the
   routed partition, so the plan's early tap is not met there; hold repair covers
   those inputs.
@@ -158,17 +150,11 @@ check only as an open item of `signoff/pending`.
   The sign-off command reads one view per corner, the late one, so at the
   top it takes the partitions' latest clock-to-output arcs for hold too;
   flat timing and the view timing check cover the boundary.
-- The 1.4 candidate misses setup at SS by 3.4 ps on two paths from the
-  tracker's candidate frame into the slot presence registers, which launch
-  on the register tree 76 ps after their capture on the timing gate's
-  branch; the ECO read the path at +25.5 ps on its own extraction. Its idle
-  power ratio is 15.2%. Both are listed in `signoff/pending`.
-- The 1.4 candidate's top was placed, clocked and routed on the partition's
-  views from before the ECO's last slew repair, which changed 24 check
-  tables of the views by up to 18.7 ps (`cfg_channel_group[4]`); its ECO,
-  final files and sign-off used the final partition. A clean `make signoff`
-  of this commit places the top again, which was not run (runs/, Release
-  1.4 candidate).
+- The top's full sign-off of release 1.4 ran with the candidate's setup row
+  still in `signoff/pending`, so its verdict reads SIGNOFF FAIL on that row
+  alone; it has not been run again with the row removed. The release's
+  partition stages through placement and top synthesis come from the
+  candidate's build, with the same inputs (runs/, Release 1.4 build).
 - The frame-complete test compares each valid watermark with `base` on its
   two low bits. The invariant behind it, that every valid watermark lies in
   `base` to `base`+3, is proved on the RTL (`make formal-tracker`), as is
