@@ -62,7 +62,13 @@ setup row, which the command refuses once nothing fails under it::
             fail hold/func/FF: -0.050731 ns (at least 0), rx2_tdata[101] to u_port2/rx_tdata[101]; 617 of 22208 endpoints miss [open: tool: ...]
     SIGNOFF FAIL ctb_top (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The row was removed. Every other item of the top passed, apart from the two
+The row was removed, and the slack check was run again alone
+(``signoff run signoff/ctb_top.toml --only slack``, a folder of its own)::
+
+    OPEN  slack        39 of 42 items passed, 144 s
+    figures: period_ns=1 setup_slack_ns=0.022706 hold_slack_ns=-0.050731
+
+Every other item of the top passed, apart from the two
 ``tool:`` rows (``port_buffers``, and the MAC inputs' hold, which flat timing
 reads at +162.5 / +103.2 / +70.0 ps at SS / TT / FF). Every hold miss that
 the command reports starts at a MAC input.
@@ -125,6 +131,6 @@ Own checks
 Not run
 -------
 
-The top's sign-off was not run again in full after the pending row was
-removed. ``make handoff`` and the view timing check were not run on this
+The top's sign-off was run again only for its slack check after the
+pending row was removed, not in full. ``make handoff`` and the view timing check were not run on this
 build, so the hand-off views of release 1.4 are not yet written.

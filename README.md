@@ -29,8 +29,10 @@ command counts from the ideal receive clock, and `port_buffers`, which it
 cannot see inside the partition's abstract. Flat timing stands in for the
 first and the partition's own item for the second (Known weaknesses). That
 run's verdict was SIGNOFF FAIL only because `signoff/pending` still held
-the 1.4 candidate's setup row, which nothing failed under any more; the
-row was removed, and the top's full sign-off has not been run again since.
+the 1.4 candidate's setup row, which nothing failed under any more. With
+the row removed, the slack check run again alone (`signoff run
+signoff/ctb_top.toml --only slack`) gives OPEN, with only the MAC inputs'
+`tool:` row open; the top's full sign-off has not been run again.
 Every own check passed in that run, the idle power ratio at 14.6% and flat
 timing in both modes at every corner among them. The hand-off views of
 release 1.4 have not been written yet (`make handoff` was not run on this
@@ -152,7 +154,8 @@ check only as an open item of `signoff/pending`.
   flat timing and the view timing check cover the boundary.
 - The top's full sign-off of release 1.4 ran with the candidate's setup row
   still in `signoff/pending`, so its verdict reads SIGNOFF FAIL on that row
-  alone; it has not been run again with the row removed. The release's
+  alone. With the row removed, the slack check alone gives OPEN on the
+  `tool:` row only; the full sign-off has not been run again. The release's
   partition stages through placement and top synthesis come from the
   candidate's build, with the same inputs (runs/, Release 1.4 build).
 - The frame-complete test compares each valid watermark with `base` on its
