@@ -128,9 +128,20 @@ Own checks
    * - SLVT share, scan, reset, inside, floorplan
      - pass (SLVT 0%)
 
+Hand-off
+--------
+
+``make handoff`` in the same checkout wrote the 13 files of each level from
+this build in 1,267 s (partition 66 s, top 213 s) and ran the view timing
+check, which passed at every corner::
+
+    view timing SS: ok    input  hold   152 paths, worst difference   +18.7 ps by u_port0/cfg_channel_group[0] (flat 264.8, view 283.5), 0 over 25 ps
+    view timing SS: ok    output hold  2780 paths, worst difference   -12.3 ps by u_port0/beat_data[53] (flat 250.7, view 238.4), 0 over 25 ps
+    view timing SS: least hold  slack on boundary paths, flat 26.4 ps, view 16.8 ps
+    view timing: PASS
+
 Not run
 -------
 
 The top's sign-off was run again only for its slack check after the
-pending row was removed, not in full. ``make handoff`` and the view timing check were not run on this
-build, so the hand-off views of release 1.4 are not yet written.
+pending row was removed, not in full.

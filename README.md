@@ -34,9 +34,10 @@ the row removed, the slack check run again alone (`signoff run
 signoff/ctb_top.toml --only slack`) gives OPEN, with only the MAC inputs'
 `tool:` row open; the top's full sign-off has not been run again.
 Every own check passed in that run, the idle power ratio at 14.6% and flat
-timing in both modes at every corner among them. The hand-off views of
-release 1.4 have not been written yet (`make handoff` was not run on this
-build).
+timing in both modes at every corner among them. `make handoff` then wrote
+both levels' views from that build in 1,267 s (partition 66 s, top 213 s,
+the view timing check the rest), and the view timing check passed at SS,
+TT and FF.
 
 Two flow changes separate release 1.4 from the 1.4 candidate. The
 partition's tree splits only trunks behind a clock gate, since the clones
@@ -85,7 +86,7 @@ watermark, with its flags clocked behind the timing gate (top setup,
 | idle to full-load standard-cell power at TT | <= 15% | 14.6% for the chip (3.530 mW idle, 24.189 mW at full load; partition 19.6%, top 11.1%), every pin annotated from the bench | 14.6% for the chip (3.543 / 24.200 mW; partition 19.7%, top 11.1%), every pin annotated from the bench | `make check-power-ratio` |
 | SLVT share of cells | <= 25% | 0% (92.8% RVT, 7.2% LVT of 130,226 cells) | 0% of the chip's cells | `make check-vt` |
 | scan shift through every chain | all chains | both levels pass (8 top chains of 4,163 to 4,164 flops); the top's simulation took 1,407 s beside other runs | both levels pass | `make check-scan` |
-| hand-off views against flat timing | 25 ps on boundary paths | at SS input hold and output hold up to 40.2 and 38.9 ps optimistic, at TT input hold 27.0 ps: **missed** | not run on this build (the 1.4 candidate's views passed at SS, TT and FF) | `make check-view-timing` |
+| hand-off views against flat timing | 25 ps on boundary paths | at SS input hold and output hold up to 40.2 and 38.9 ps optimistic, at TT input hold 27.0 ps: **missed** | pass at SS, TT and FF: within 18.7 ps at SS (input hold +18.7, output hold -12.3 ps), 14.6 ps at TT and 11.7 ps at FF | `make check-view-timing` |
 
 ## Verification
 
@@ -230,9 +231,10 @@ build). Release 1.3 took 2 hours 53 minutes from an empty build folder to
 the top's final database beside other runs, the top's sign-off 31 minutes
 and the own checks 80 minutes, the top's scan simulation 1,407 s and the
 power ratio's netlist bench about 35 minutes of it
-(runs/, Release 1.3 build). In the 1.4 candidate the top's stages took
-1,400 s (placement), 1,261 s (tree), 3,329 s (routing) and 2,750 s for
-the two ECO rounds, and its sign-off 46 minutes, beside other runs. It runs
+(runs/, Release 1.3 build). In the release 1.4 build the top's stages
+took 799 s (placement), 1,006 s (tree), 2,586 s (routing) and about
+3,300 s for the two ECO rounds, and the whole `make -j2 signoff` from the
+partition's tree stage 17,243 s. It runs
 outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
@@ -241,9 +243,10 @@ goes to `build/`.
 
 `make handoff` writes the hand-off of each level to `build/handoff/<level>/`
 from its final stages, without a sign-off run, and then runs the view timing
-check. In the 1.4 candidate it wrote the partition's files in 101 s; for the
-top it would have placed the top again (Known weaknesses), so the view
-timing check ran on the top's final netlist and parasitics instead. A file is remade only when the content of its inputs changes. On the
+check. A file is remade only when the content of its inputs changes. On
+the built stages of release 1.4 it took 66 s for `ctb_port` and 213 s for
+`ctb_top` (the top's views included), and 1,267 s with the view timing
+check (runs/, Release 1.4 build). On the
 built stages of release 1.3 it took 67 s for `ctb_port` and 383 s for
 `ctb_top` (the top's views included) beside the top's sign-off run, and
 about 22 minutes with the view timing check; release 1.2 took 45 s and
