@@ -512,15 +512,16 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. Release 1.3 (runs/, Release 1.3 build) gives
+The block is not signed off. Release 1.4 (runs/, Release 1.4 build) gives
 SIGNOFF PASS for the partition, and at the top only the two items above stay
-open, with their ``tool:`` reasons. The README lists every target with its
+open, with their ``tool:`` reasons. Every project check passes on it,
+the hand-off views' timing check included. The README lists every target with its
 figure. The following weaknesses matter to you.
 
-- In release 1.3 the partition's latest ``core_clk`` register is 283.8 ps at
-  SS, over its 275 ps share of the budget; the block's latest register over
-  both levels is 557.6 ps at SS against 595 ps. The 1.4 candidate's
-  partition reads 255.5 ps (runs/, Release 1.4 candidate).
+- In release 1.4 the partition's latest ``core_clk`` register is 256.4 ps at
+  SS against its 275 ps share of the budget, and the block's latest register
+  over both levels is 531.9 ps at SS against 595 ps (release 1.3: 283.8 and
+  557.6 ps).
 - In shift, sign-off finds no hold miss at any corner, MAC inputs included,
   and flat timing finds every hold met in both modes.
 - The partition's timing views limit every data input to an 80 ps edge, and
