@@ -118,13 +118,15 @@ Bench runs are named by their ``+test`` argument.
      - Hold cells at the top came to 11 to 14% of standard-cell area from
        scan shift, about 1,420 boundary bits and the SRAM pins, over the 10%
        limit.
-     - No top input register on the beat path. Early taps on SRAM clock pins
-       and boundary capture registers, chains stitched in clock-leaf order,
-       and hold area budgeted by source.
+     - No top input register on the beat path. Early taps on SRAM clock
+       pins, chains stitched in clock-leaf order, and hold area budgeted by
+       source. The flow gives the boundary capture registers no early tap,
+       and hold repair covers them (0.17% of the top's area in release 1.4).
      - ``make check-hold-area`` for each level (hold is repaired at SS and FF
-       together, so the figure is not split by corner; routed, the partition
-       reads 2.74% and the top 5.11%, of which scan shift 3.78%),
-       ``make check-flat-timing`` and ``make check-scan``
+       together, so the figure is not split by corner). In release 1.4 the
+       partition reads 5.26% and the top 6.05%, of which scan shift 5.48%,
+       over its 3% sub-budget. ``make check-flat-timing`` and
+       ``make check-scan``
    * - R11
      - medium
      - The top cell estimate is 21,000 to 24,000 against 18,000, mainly from
@@ -141,7 +143,7 @@ Bench runs are named by their ``+test`` argument.
      - None needed. The ASAP7 Liberty leakage unit is 1 pW, so 23,500 SLVT
        cells leak about 66 uW. RVT is named first all the same.
      - ``make check-power-ratio`` (``+test=idle`` and ``+test=workload`` at
-       TT), whose ratio target is still missed (F6)
+       TT), which gives 14.6% in release 1.4 against 15% (F6)
    * - S1
      - high
      - One source falls silent. Each frame times out, and with the timer
@@ -300,9 +302,11 @@ Bench runs are named by their ``+test`` argument.
        through the descriptor multiplexer misses setup by 203 to 315 ps.
      - Each port's descriptor and ``pkt_flush`` are registered in the top,
        and the tracker takes its port selects from its own copy of the
-       phase. The rest of the miss (279 ps) is unbuffered wire, still open.
-     - Top placement through the flow (section Admission path) in runs/;
-       every bench run
+       phase. The rest of the miss (279 ps) was unbuffered wire at global
+       route. Sign-off of release 1.4 meets setup at SS on the top with
+       +22.7 ps.
+     - Top placement through the flow (section Admission path) and Release
+       1.4 build in runs/, and every bench run
    * - F6
      - high
      - The partition's clock gates, split into copies of at most 40 flops,
@@ -312,13 +316,14 @@ Bench runs are named by their ``+test`` argument.
      - Each gate is split into copies of at most 16 flops within 30 um that
        drive their flops directly under an LVT tree, and sign-off reads
        40.9 ps of clock-pin slew at TT with core_clk insertion down from
-       375.3 to 235.5 ps. The always-on tree now reaches 1,356 copies, which
-       doubled the partition's clock power. Idle power is still open: a root
-       gate for each of the partition's trees, and a lane select that stays
-       still without beats, took the chip's ratio from 38.8% to 22.7% in a
-       trial build that is not part of the design.
-     - Partition closure, Idle power trial and Own checks in runs/,
-       ``make check-power-ratio``
+       375.3 to 235.5 ps. The always-on tree then reached 1,356 copies, which
+       doubled the partition's clock power. A root gate for every unit's
+       tree at both levels and lane selects that stay still without beats
+       are now part of the design, and the partition's trunk split leaves
+       the ungated core trunk whole. Release 1.4 gives an idle ratio of
+       14.6% against 15% (3.543 mW idle and 24.200 mW at full load, at TT).
+     - Partition closure, Idle power trial, Own checks and Release 1.4 build
+       in runs/, ``make check-power-ratio``
    * - F7
      - medium
      - In ``shift`` the rx and core trees of the partition become one clock
@@ -326,7 +331,8 @@ Bench runs are named by their ``+test`` argument.
        by up to 137 ps.
      - The tree stage repairs hold in a second session with the shift
        constraints (104 endpoints, 128 buffers, worst -49.4 to +9.5 ps), and
-       no exception was needed. Sign-off reads +2.4 ps of hold at worst.
+       no exception was needed. The partition's sign-off of release 1.4
+       reads +10.0 ps of hold at worst in shift, at FF.
      - Partition closure in runs/, ``signoff run signoff/ctb_port.toml``
    * - F8
      - medium
@@ -334,7 +340,7 @@ Bench runs are named by their ``+test`` argument.
        clock buffer in the SRAM pin channel.
      - Rows stop 0.9 um from the SRAMs, the strap pairs beside each SRAM
        column land on them, and two more strap pairs cross each SRAM.
-       Sign-off reads 0.87% on VDD and 0.82% on VSS.
+       Sign-off of release 1.4 reads 0.824% on VDD and 0.773% on VSS.
      - Partition closure in runs/, ``signoff run signoff/ctb_port.toml``
    * - F9
      - medium
@@ -342,10 +348,12 @@ Bench runs are named by their ``+test`` argument.
        inside hardened blocks, so the MAC inputs' budget counts from the ideal
        receive clock and every MAC input misses hold by about the partition's
        receive insertion.
-     - Kept as a tool item. The top's hold repair leaves the MAC inputs out,
-       and flat timing reports them on lines of their own (+23.9 ps at FF in
-       ``func`` on the rebuilt top).
-     - Top rebuild on the faster partition in runs/,
+     - Kept as a tool item, still open. The top's hold repair leaves the MAC
+       inputs out, and flat timing reports them on lines of their own
+       (+23.9 ps at FF in ``func`` on the rebuilt top). In release 1.4
+       sign-off reads -50.7 ps at FF on 617 MAC inputs, and flat timing
+       +70.0 ps.
+     - Top rebuild on the faster partition and Release 1.4 build in runs/,
        ``make check-flat-timing``
    * - F10
      - high
@@ -353,10 +361,14 @@ Bench runs are named by their ``+test`` argument.
        trunks reach the partition pins about 100 ps later, so core_clk skew
        across the hierarchy is 229.5 ps and, in shift, receive-to-core paths
        inside the partitions miss hold by up to 135 ps.
-     - Open. The tester clock now reaches the receive muxes by a buffered
-       trunk (its shift hold on the MAC inputs went from -454 to -14 ps);
-       balancing on global-route parasitics is the next step.
-     - Top rebuild on the faster partition in runs/,
+     - The clock ports moved to the middle of the north edge, above the root
+       of an H-tree that runs through the band to the partition pins. The
+       tester clock taps that trunk for each receive mux (F17), and the
+       top's ECO balances its registers on each round's extraction. Release
+       1.4 reads 58.6 ps of ``core_clk`` skew across the hierarchy at SS and
+       62.3 ps at FF, and flat timing meets hold in both modes at every
+       corner (+9.8 ps at worst, at FF).
+     - Top rebuild on the faster partition and Release 1.4 build in runs/,
        ``make check-clocks BLOCK=ctb_top``, ``make check-flat-timing``
    * - F11
      - medium
@@ -496,12 +508,14 @@ Bench runs are named by their ``+test`` argument.
        hold are measured with the block's derates over 10 and 80 ps edges,
        and an early view per corner holds the shortest clock-to-output paths,
        which the top's stages read for minimum delays.
-     - ``make check-view-timing``: on the release 1.3 levels with the new
-       views, SS within 19.2 ps (input hold +19.2, output hold -12.4 ps;
-       were +40.2 and +38.9 ps), TT and FF pass; on the 1.4 candidate's
-       levels and views, SS within 18.5 ps, TT and FF pass; runs/,
-       Partition view inputs, Partition view checks and Release 1.4
-       candidate
+     - ``make check-view-timing``. On the release 1.3 levels with the new
+       views it reads SS within 19.2 ps (input hold +19.2 and output hold
+       -12.4 ps, which were +40.2 and +38.9 ps), and TT and FF pass. On the
+       1.4 candidate's levels and views it reads SS within 18.5 ps, and on
+       release 1.4 (``make handoff``) SS within 18.7 ps (input hold +18.7,
+       output hold -12.3 ps), with TT and FF passing on both. Partition
+       view inputs, Partition view checks, Release 1.4 candidate and
+       Release 1.4 build in runs/
    * - F20
      - medium
      - The ECO frees the ``HB1xp67`` to ``HB4xp67`` delay cells for hold
@@ -610,10 +624,14 @@ Bench runs are named by their ``+test`` argument.
      - The bank clock pins lie at the north end of the bank row, so taps from
        a spine in the band reach them after the broadcast registers that
        launch into them, not 30 to 50 ps ahead.
-     - Open. The bank taps come from the north, or the broadcast registers
-       are delayed by the tap and the margin.
-     - hold at FF on the bank write pins, and the tap report of the tree
-       stage
+     - The bank gate drives a branch of its own, one trunk to the middle of
+       the bank clock pins and a two-way split down to a buffer at each pin.
+       The tree stage delays the whole branch ahead of the gate until the
+       pins lead their launch registers by 30 to 50 ps at SS, and pads a pin
+       that still leads by more than 50 ps.
+     - the tap report of the tree stage (release 1.4, 45.9 to 51.9 ps ahead
+       of 129 launch registers at SS), and hold at FF on the bank pins at
+       sign-off (release 1.4, +11.6 ps at worst)
 
 Lesser points went into the specification as follows.
 

@@ -11,7 +11,12 @@ under ``u_portN``. The X-engine stream, ``core_clk`` and ``scan_clk`` are on
 the north edge, and the register port, the core reset and the other scan
 ports are on the west edge. The ports are listed in the Mridangam-CTB
 Interface, section Top ports. Every figure below names the run that made it.
-Release 1.3 is the build of record Release 1.3 build in runs/, which
+Release 1.4 is the build of record Release 1.4 build in runs/. It ran one
+``make signoff`` in a fresh checkout of its flow, took the partition's stages
+through placement and the top's synthesis from the build of the 1.4
+candidate (record Release 1.4 candidate), whose inputs for those stages are
+the same, and ran every later stage. Its hand-off views come from
+``make handoff`` on that build. Release 1.3 (record Release 1.3 build)
 built both levels from an empty build folder by one ``make signoff`` in a
 clean checkout. Release 1.2 (record Release 1.2 build) rebuilt the top
 from synthesis on the partition of release 1.1. Release 1.1
@@ -160,8 +165,10 @@ registers. The block's insertion is at most 595 ps on ``core_clk`` and 350 ps
 on ``rx_clkN`` at every corner, counted from its ports to the latest
 register, with at most 100 ps of ``core_clk`` skew over both levels. The
 Liberty views carry each clock pin's latency. The table gives the arrivals of
-release 1.3 (``make check-clocks BLOCK=ctb_top`` on the routed levels, with
-the sign-off extraction).
+release 1.4 (``make check-clocks BLOCK=ctb_top`` inside its ``make signoff``,
+on the routed levels with the sign-off extraction). The rows over both levels
+come from the check's hierarchy mode, which adds the partition's own
+arrivals to each partition pin.
 
 .. list-table::
    :header-rows: 1
@@ -172,39 +179,40 @@ the sign-off extraction).
      - FF
      - limit
    * - ``core_clk`` at the partition pins (top's share)
-     - 263.7 to 273.9
-     - 155.1 to 170.4
+     - 268.5 to 275.5
+     - 154.8 to 160.9
      - 320
    * - ``core_clk``, top's registers, mean / latest
-     - 503.9 / 531.3
-     - 294.7 / 325.9
+     - 501.7 / 524.3
+     - 290.1 / 323.6
      - 595 latest
    * - ``core_clk``, registers of both levels, mean / latest
-     - 503.6 / 557.6
-     - 300.9 / 355.8
+     - 501.0 / 531.9
+     - 293.5 / 323.6
      - 595 latest
    * - ``core_clk`` skew among the top's registers
-     - 44.8
-     - 59.8
+     - 46.6
+     - 62.3
      - 80
    * - ``core_clk`` skew over both levels
-     - 87.9
-     - 89.7
+     - 58.6
+     - 62.3
      - 100
    * - ``rx_clkN`` at the partition pin (top's share)
-     - 51.0 to 59.0
-     - 28.1 to 32.0
+     - 51.1 to 55.4
+     - 28.2 to 30.3
      - 100
    * - ``rx_clkN``, partition's receive registers, latest
-     - 245.6 to 253.6
-     - 144.9 to 148.8
+     - 248.1 to 252.4
+     - 145.9 to 148.0
      - 350 latest
 
 The ``rx_clkN`` figures add the partition's own latest receive register
-(194.6 ps at SS, 116.8 ps at FF) to the top's share. Release 1.3 meets the
-``rx_clkN`` limits, the latest ``core_clk`` register and the ``core_clk``
-skew limits at SS and FF. The partition's own latest ``core_clk`` register
-is over its share of the budget (Known weaknesses).
+(197.0 ps at SS, 117.7 ps at FF, ``make check-clocks BLOCK=ctb_port`` on
+release 1.4) to the top's share. Release 1.4 meets every limit of the table
+at SS and FF. The partition's own latest ``core_clk`` register is 256.4 ps at
+SS, within its 275 ps share of the budget. In release 1.3 it was 283.8 ps,
+over that share, and the latest register over both levels was 557.6 ps.
 
 Interfaces and port budgets
 ===========================
@@ -277,9 +285,10 @@ budgets on the tester clock.
 
 The MAC drives an AXI4-Stream of 256 bits without backpressure. Its outputs
 must reach the pins at most 0.90 ns after the ``rx_clkN`` edge and hold for at
-least 0 ns after it. Hold on these ports is thin, since flat timing of the
-release 1.3 gives them +70.0 ps at FF in ``func`` and +51.0 ps in ``shift``
-(``make check-flat-timing``, its MAC inputs lines).
+least 0 ns after it. Hold on these ports is tightest at FF. Flat timing of
+release 1.4 gives them +162.5, +103.2 and +70.0 ps at SS, TT and FF in
+``func`` and +53.2 ps at FF in ``shift`` (``make check-flat-timing`` inside
+its ``make signoff``, the MAC inputs lines).
 The packet format and the checks are in the Mridangam-CTB Interface, section
 MAC receive.
 
@@ -393,10 +402,10 @@ driven by the inverted output of the flop before it.
      - 4,164
      - not inverted
 
-The lengths come from ``make check-scan BLOCK=ctb_top SCAN_STAGE=6_final`` on
-the release build, which shifted a pattern through every chain with none
-wrong. Each chain holds 3,071 partition flops and 1,092 or 1,093 of the top's
-own, with two lockup latches.
+The lengths come from ``make check-scan BLOCK=ctb_top`` on the routed levels
+of release 1.4, inside its ``make signoff``, which shifted a pattern through
+every chain with none wrong. Each chain holds 3,071 partition flops and 1,092
+or 1,093 of the top's own, with two lockup latches.
 
 Use the ports as follows.
 
@@ -416,8 +425,9 @@ Use the ports as follows.
 #. Run ``scan_clk`` at 100 MHz or slower with a 50% duty cycle. Change
    ``scan_in`` within 2.0 ns after each rising edge and strobe ``scan_out`` in
    the last 2.0 ns before the next, both counted from the mean arrival of
-   ``scan_clk`` at the top's registers (580.5 ps at SS in the release build). A full
-   load takes 4,164 cycles.
+   ``scan_clk`` at the top's registers (511.0 ps at SS in release 1.4,
+   ``make check-clocks BLOCK=ctb_top`` in ``shift``). A full load takes 4,164
+   cycles.
 #. With the test done, stop the clocks low, set ``scan_mode`` to 0 and apply
    ``core_rst_n`` and every ``rxN_rst_n`` at their minimum lengths.
 
@@ -456,31 +466,32 @@ bumps is outside it.
      - run
    * - ``ctb_port``
      - 1%
-     - 0.82%
-     - 0.77%
-     - partition sign-off
+     - 0.824%
+     - 0.773%
+     - release 1.4, partition sign-off
    * - ``ctb_top``
      - 2%
-     - 0.87%
-     - 0.83%
-     - release 1.3 sign-off
+     - 1.149%
+     - 0.835%
+     - release 1.4, top sign-off
    * - both added
      - 3%
-     - 1.70%
-     - 1.61%
-     - ``make check-ir-share`` on release 1.3
+     - 1.973%
+     - 1.608%
+     - release 1.4, ``make check-ir-share``
 
 The analysis takes 4 mW for each ``fakeram_256x128`` (64 mW for the bank
 row) and 1.5 mW for each ``fakeregfile_64x64`` (6 mW for each partition), as
 the specification does, and standard-cell power from the ``workload`` bench
-run. The SRAM Liberty models, which are typical only, give 2.18 mW for a bank
-and 3.9 mW for a two-clock SRAM on the same workload at TT (sign-off power
-runs of both levels), so budget your supply for the larger figure.
-Standard-cell power of the whole block at TT on release 1.3 is 24.2 mW at
-full load and 3.53 mW at idle (``make check-power-ratio``, every pin
-annotated from the bench). The idle figure is 14.6% of full load against the
-specification's 15%; it was 16.9% on the closure build and 59.1% on run B,
-before the root gates.
+run. The SRAM Liberty models, which are typical only, give 2.10 to 2.11 mW
+for a bank and 3.61 to 3.62 mW for a two-clock SRAM on the same workload at
+TT (sign-off power runs of both levels of release 1.4), so budget your
+supply for the larger figure. Standard-cell power of the whole block at TT
+on release 1.4 is 24.200 mW at full load and 3.543 mW at idle
+(``make check-power-ratio`` inside its ``make signoff``, every pin annotated
+from the bench). The idle figure is 14.6% of full load against the
+specification's 15%. It was 15.2% on the 1.4 candidate, 16.9% on the
+closure build and 59.1% on run B, before the root gates.
 
 Items the sign-off command cannot judge
 =======================================
@@ -494,49 +505,56 @@ project stands in for each.
    :widths: 22 43 35
 
    * - item
-     - what the command reads on release 1.3
+     - what the command reads on release 1.4
      - what stands in
    * - hold of the MAC inputs in ``func``
-     - -21.4 ps at SS on 15, -32.0 ps at TT on 37 and -39.7 ps at FF on 117
-       MAC inputs, because its mean clock arrival leaves out the registers
-       inside the partitions, where every MAC input is captured, and so counts
-       from the ideal receive clock; the top's own insertion to the
-       partition's ``rx_clk`` pin then reads as a miss
-     - flat timing of both levels, which reads the partitions' netlists
-       (``make check-flat-timing``, its MAC inputs lines)
+     - -42.1 ps at SS on 29, -46.2 ps at TT on 109 and -50.7 ps at FF on 617
+       MAC inputs. Its mean clock arrival leaves out the registers inside the
+       partitions, where every MAC input is captured, so it counts from the
+       ideal receive clock, and the top's own insertion to the partition's
+       ``rx_clk`` pin then reads as a miss.
+     - flat timing of both levels, which reads the partitions' netlists and
+       gives these inputs +162.5, +103.2 and +70.0 ps of hold at SS, TT and
+       FF (``make check-flat-timing`` on release 1.4, its MAC inputs lines)
    * - port buffers
-     - the MAC pins run straight to the partition pins, and the check cannot
-       see the partition's buffer behind each of its pins
-     - the partition's own sign-off, which passes its port buffer check
+     - 1,168 ports meet logic with no buffer between. The MAC pins run
+       straight to the partition pins, and the check cannot see the
+       partition's buffer behind each of its pins.
+     - the partition's own sign-off, which passes its port buffer check on
+       release 1.4 (0 ports without a buffer)
 
 Known weaknesses
 ================
 
 The block is not signed off. Release 1.4 (runs/, Release 1.4 build) gives
 SIGNOFF PASS for the partition, and at the top only the two items above stay
-open, with their ``tool:`` reasons. Every project check passes on it,
-the hand-off views' timing check included. The README lists every target with its
-figure. The following weaknesses matter to you.
+open, with their ``tool:`` reasons. Every project check passes on it, the
+hand-off views' timing check included. The README lists every target with
+its figure. The following weaknesses matter to you.
 
-- In release 1.4 the partition's latest ``core_clk`` register is 256.4 ps at
-  SS against its 275 ps share of the budget, and the block's latest register
-  over both levels is 531.9 ps at SS against 595 ps (release 1.3: 283.8 and
-  557.6 ps).
-- In shift, sign-off finds no hold miss at any corner, MAC inputs included,
-  and flat timing finds every hold met in both modes.
+- The top's full sign-off of release 1.4 ran while ``signoff/pending`` still
+  held the 1.4 candidate's setup row, which nothing failed under any more, so
+  its verdict reads SIGNOFF FAIL on that row alone. With the row removed, the
+  slack check was run again alone and gives OPEN with only the MAC inputs'
+  ``tool:`` row open. The top's full sign-off has not been run again.
+- In shift, sign-off of release 1.4 finds no hold miss at any corner, MAC
+  inputs included, and flat timing finds every hold met in both modes.
 - The partition's timing views limit every data input to an 80 ps edge, and
-  the top meets that limit. Release 1.3's views hold one hold figure for
-  each input and the late clock-to-output arc only, so input and output hold
-  read up to 40.2 ps optimistic at SS against flat timing
-  (``make check-view-timing``); on that release flat timing finds every
-  boundary hold met (+38.9 ps at SS, +17.7 ps at FF). The views that this
-  flow now writes, a late and an early one per corner with measured input
-  checks, agree with flat timing within 25 ps at SS, TT and FF on the 1.4
-  candidate. Read the early view for minimum delays.
+  the top meets that limit (69.8 ps at worst at SS in the top's sign-off of
+  release 1.4). The views hold a late and an early view per corner with
+  measured input checks. On release 1.4 they agree with flat timing on the
+  boundary paths within 18.7 ps at SS, 14.6 ps at TT and 11.7 ps at FF
+  against a margin of 25 ps (``make check-view-timing`` in ``make handoff``).
+  Read the early view for minimum delays. The sign-off command reads only
+  the late view of each corner, so at the top it takes the partitions'
+  latest clock-to-output arcs for hold too. Flat timing and the view timing
+  check cover the boundary instead. Release 1.3's views held one hold figure
+  for each input and the late arc only, and read input and output hold up to
+  40.2 and 38.9 ps optimistic at SS.
 - Paths through the SRAMs rest on models that have only a typical corner, so
   their figures at SS and FF are estimates.
-- The top's DRC ran on a fifth of its windows, as the check does for a large
-  die.
+- The top's DRC ran on 250 of its 1,250 windows in release 1.4, as the check
+  does for a large die.
 
 Spare cells
 ===========
@@ -592,8 +610,8 @@ and one group is placed at a tile's centre of cell area for every 1.5% of the
 region's cell area, so the spares lie where the logic is. The regions are
 bounded by the SRAMs in the partition and by the partitions and banks at the
 top. The placement stage writes the count and share of each region to
-``reports/3_place_spares.rpt``; the partition as built for this revision
-holds 516 spare cells in 43 groups (1.46% of its cell area at placement).
+``reports/3_place_spares.rpt``. The partition of release 1.4 holds 516 spare
+cells in 43 groups (1.46% of its cell area at placement).
 
 Finding a spare
 ---------------
@@ -635,17 +653,19 @@ standard-cell area that the share is taken of.
 Hand-off figures
 ================
 
-Each figure below names the check and the build that made it. Where a
-figure is not yet taken on release 1.3, the build it comes from is named.
+Each figure below names the check and the build that made it. The figures
+are from release 1.4, whose own checks ran inside its ``make signoff``.
 
 Hold-fixing area
 ----------------
 
 The flow repairs hold in ``func`` with the slow and the fast corner loaded
-together (after the tree, after global routing, and at the top once more on
-the routed database) and in ``shift`` in the partition, so the cells are not
-apart by corner. The table gives the cells by source and the final hold slack
-at each corner (``make check-hold-area``, sign-off slack).
+together, so the cells are not apart by corner. In release 1.4 the partition
+repaired hold after the tree, four times more in ``shift``, after global
+routing and in the ECO's first round, and the top after the tree and in both
+ECO rounds (``make check-hold-area``). The table gives the cells by source
+and the final hold slack at each corner (``make check-hold-area`` and the
+sign-off slack of each level).
 
 .. list-table::
    :header-rows: 1
@@ -656,31 +676,27 @@ at each corner (``make check-hold-area``, sign-off slack).
      - limit
      - hold slack SS / TT / FF (``func`` and ``shift``)
    * - ``ctb_port``
-     - 2,462 cells, 5.77% (scan shift 2.69%, chip ports 2.01%, other 0.97%,
-       boundary 0.09%, SRAM pins 0.01%)
+     - 2,232 cells, 5.26% (scan shift 2.22%, chip ports 2.02% over its 1%
+       sub-budget, other 0.92%, boundary 0.09%, SRAM pins 0.01%)
      - 8%
-     - +8.3 ps at worst, in both modes
+     - +33.8 / +20.3 / +10.0 ps in both modes
    * - ``ctb_top``
-     - 3,803 cells, 5.98% (scan shift 5.31%, over its 3% sub-budget; SRAM
-       pins 0.43%, boundary 0.14%, other 0.10%)
+     - 3,838 cells, 6.05% (scan shift 5.48% over its 3% sub-budget, SRAM
+       pins 0.32%, boundary 0.17%, other 0.07%)
      - 10%
-     - met on every top register; the MAC inputs read a miss in ``func``
-       (see Items the sign-off command cannot judge)
+     - +11.1 / +17.5 / +9.8 ps on the top's registers in both modes. The MAC
+       inputs read a miss in ``func`` (see Items the sign-off command cannot
+       judge).
 
-The figures are from release 1.3 (``make check-hold-area`` and the sign-off
-runs of its build); the partition is unchanged from release 1.0. The top's
-share rose from 4.39% in release 1.2, since its standard-cell area fell by
-1,046 um2 with the frame-complete test while the shift repair kept its
-cells. The
-partition's share rose from 4.23% in the shift-window build with its ECO
-rounds and the fourth shift repair.
+Release 1.3 gave 5.77% for the partition and 5.98% for the top.
 
 Power
 -----
 
 Standard-cell power at TT from the bench's ``idle`` run (links up, no
 packets) and its ``workload`` run (400 Gb/s), with every pin annotated from
-the bench's activity (``make check-power-ratio`` on the routed netlists):
+the bench's activity (``make check-power-ratio`` on the routed netlists of
+release 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -691,43 +707,48 @@ the bench's activity (``make check-power-ratio`` on the routed netlists):
      - full load (mW)
      - ratio
    * - ``ctb_port``, each copy
-     - 0.489
-     - 2.499
-     - 19.6%
+     - 0.492 to 0.493
+     - 2.496 to 2.497
+     - 19.7% (four copies 1.970 / 9.986 mW)
    * - ``ctb_top``, own cells
-     - 1.574
-     - 14.195
+     - 1.573
+     - 14.214
      - 11.1%
    * - chip (four copies and the top)
-     - 3.530
-     - 24.189
+     - 3.543
+     - 24.200
      - 14.6% (limit 15%)
 
-The figures are from release 1.3. Release 1.2 gave 14.9% for the chip,
-release 1.1 14.6%, and the shift-window build 14.5%.
+The clock network of each partition copy draws 0.322 mW of the idle figure.
+The 1.4 candidate gave 15.2% for the chip, because its trunk split had put
+buffer clones on the ungated core trunk of the partition. Release 1.3 gave
+14.6%, release 1.2 14.9%, release 1.1 14.6% and the shift-window build 14.5%.
 
 Clocks, SLVT and IR drop
 ------------------------
 
 Insertion and skew per clock and level are in the table of section Clocks.
-The partition alone reads 233.9 ps mean, 283.8 ps latest and 77.7 ps of skew
-on ``core_clk`` and 184.5, 194.6 and 26.1 ps on ``rx_clk`` at SS on release
-1.3 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
-is 8.8 ps over its 275 ps share of the insertion. No cell of either level is SLVT
-(``make check-vt`` on release 1.3: 92.8% RVT and 7.2% LVT of 130,226
-cells). The static IR drop per rail and level is in section
-Power.
+The partition alone reads 230.4 ps mean, 256.4 ps latest and 51.6 ps of skew
+on ``core_clk`` and 186.0, 197.0 and 29.6 ps on ``rx_clk`` at SS on release
+1.4 (``make check-clocks BLOCK=ctb_port``). Its latest ``core_clk`` register
+is within its 275 ps share of the insertion. No cell of either level is SLVT
+(``make check-vt`` on release 1.4 counts 120,207 RVT cells, 93.0%, and 9,051
+LVT cells, 7.0%, over the chip). The static IR drop per rail and level is in
+section Power.
 
 Cell counts
 -----------
 
-The partition has 16,285 cells after synthesis and 21,912 placed; the top's
-own logic has 30,277 cells after synthesis on release 1.3 (37,175 on
-release 1.2, before the window compare of the frame-complete test; the
-sign-off size check passes), and the two levels hold 88,022 logic cells
-(the sign-off levels check). The
-Mridangam-CTB Specification, section Sizing, gives the counts by unit at RTL
-freeze against the planned sizes.
+Release 1.4 took both synthesis runs over from the build of the 1.4
+candidate. The statistics in the synthesis logs count 16,289 cells for the
+partition, its four SRAMs included, and 30,299 for the top's own logic, its
+sixteen SRAMs and the four partition instances included. The sign-off size
+check counts 16,285 and 30,277 cells in the synthesized netlists and passes
+at both levels. After placement and repair the partition holds 22,402 cells
+and the top 39,650 (sign-off placement check). The two levels hold 88,022
+logic cells, 27,862 at the top and 15,040 in each partition (the sign-off
+levels check). The Mridangam-CTB Specification, section Sizing, gives the
+counts by unit at RTL freeze against the planned sizes.
 
 Hand-off views
 ==============

@@ -586,11 +586,11 @@ Each rx tree is built inside its partition. Insertion counts from the top's
 100 ps and the partition's to 250 ps, which makes the 350 ps of the
 requirement. The core tree starts at the root mux in the top, which sits in
 the middle of the band below the ``core_clk`` and ``scan_clk`` pins on the
-north edge, and the top's root gates (see Clock gates) hang directly below
-it. The top balances its own registers against each partition's ``core_clk``
-pin plus that partition's internal insertion. The partition's share holds its
-root gate stage, about 30 ps of LVT gate, so the top's share to the partition
-pin is 320 ps.
+north edge, and the top's root gates (see Clock gates) hang below it, each
+behind the delay cells that balance its branch. The top balances its own
+registers against each partition's ``core_clk`` pin plus that partition's
+internal insertion. The partition's share holds its root gate stage, about
+30 ps of LVT gate, so the top's share to the partition pin is 320 ps.
 
 .. list-table::
    :header-rows: 1
@@ -611,26 +611,57 @@ pin is 320 ps.
 
 Skew is at most 80 ps per domain per level and 100 ps for ``core_clk`` across
 the hierarchy, counted at registers. In the partition the tree builder grows
-one tree below each root gate, and the tree stage then splits every trunk net
-that has 8 or more loads spread over more than 50 um between clones of its
-buffer, each at the centre of at most 16 loads, before and after it balances
-the leaves. Placement estimates hide the wire delay of such a net: the far
-leaves of one statistics trunk of 27 loads over 81 um came 31 ps after its
-near ones once routed, and their flops were the partition's latest. The tree
-stage balances the branches on
-placement estimates, and routing moves them by tens of picoseconds, so the
-top's ECO balances once more on each round's extraction at SS. It gives each
-tree cell above the top's registers the low-threshold or the regular flavor,
-whichever brings the registers below it nearer the mean of every ``core_clk``
-register of the hierarchy, and it brings the partition pins together by the
-cells that each pin's path has alone. Both flavors have the same pins, so no
-wire moves. Its first round, which routes the signal nets again, keeps the
-clock nets' wires. SRAM clock pins are tapped 30 to 50 ps (at
-SS) ahead of the registers that launch into them, which turns the 50 ps macro
-hold time into a small fix. The top's capture registers on the partition
-boundary get a similar early tap, since those paths have setup to spare. Port
-budgets count from the mean clock arrival at the registers, because the MAC
-and the X-engine share matched insertion.
+one tree below each root gate, and one below a free root buffer that takes
+the ungated sinks of each clock. The tree stage then takes each trunk net
+that lies behind a clock gate and has 8 or more loads spread over more than
+50 um, and splits it between clones of its buffer, each at the centre of at
+most 16 loads. After it balances the leaves, it splits again the nets that
+raised leaves have widened to 16 loads or more. Placement estimates hide the wire delay of such
+a net. Once routed, the far leaves of one statistics trunk of 27 loads over
+81 um came 31 ps after its near ones, and their flops were the partition's
+latest.
+
+The trunks of the ungated trees are left whole, because they toggle at idle.
+In the 1.4 candidate the split also put five clones on the ungated core
+trunk, which drew 45.5 uW per partition copy at idle at TT and raised the
+chip's idle ratio from 14.6% to 15.2%. In release 1.4 the tree stage split
+three nets, two trunks below the statistics read gate and one below the
+statistics gate, and left the ungated core trunk whole (runs/, Release 1.4
+build).
+
+The tree stage balances the branches on placement estimates, and routing
+moves them by tens of picoseconds, so the top's ECO balances once more on
+each round's extraction at SS. It gives each tree cell above the top's
+registers the low-threshold or the regular flavor, whichever brings the
+registers below it nearer the mean of every ``core_clk`` register of the
+hierarchy, and it brings the partition pins together by the cells that each
+pin's path has alone. Both flavors have the same pins, so no wire moves. In
+the first round the balance may also take out a delay cell of the tree stage
+ahead of a late branch, and put one ahead of a leaf that is still more than
+35 ps early. That round routes every signal net again, and it keeps the
+wires of every clock net whose pins it has not changed. In the second round
+the balance changes flavors only.
+
+The ECO's setup repair is split the same way at both levels. A net that a
+repair changes has no parasitics until the next extraction, so the repair
+cannot see the wire of a buffer that it adds. The first round therefore
+repairs setup with buffering and every other move but gate cloning, and it
+is routed and extracted again before the second round. The second round
+repairs setup by cell swaps alone (threshold voltage, size and pin order),
+which keeps every net as routed (runs/, ECO setup rounds).
+
+The tree stage taps the bank clock pins and the partition's SRAM write
+clocks 30 to 50 ps (at SS) ahead of the registers that launch into them,
+which turns the 50 ps macro hold time into a small fix. The partition's SRAM
+read clocks belong to the ungated core tree, while their launch registers
+sit behind the reader's root gate, and the tap search does not climb above a
+branch root. The read clocks therefore come after their tree's register
+mean, 14.0 to 28.3 ps at SS in release 1.4 (``make check-clocks
+BLOCK=ctb_port``), and hold repair covers their inputs. The top's capture
+registers on the partition boundary get no early tap of their own. They are
+balanced with the other registers of the top, and hold repair covers the
+boundary paths. Port budgets count from the mean clock arrival at the
+registers, because the MAC and the X-engine share matched insertion.
 
 Clock gates
 -----------
@@ -686,13 +717,17 @@ gate is closed, and each is read only after the gate has been open since the
 edge that started its use. The synchronizers of the FIFO pointers, the reset
 handshake and the drop toggles stay on the ungated clocks.
 
-The top's root gates in ``clock_reset`` sit at the root of the core tree
-beside the partitions' ``core_clk`` pins. Their enables are registered, so a
-gate passes the edge after the cycle in which its request rises, and each
-request therefore rises at least one cycle before the first edge its branch
-needs. The enable flops are set throughout a core reset. The tracker's gate
-lies inside the tracker and takes an unregistered enable from the tracker's
-own flops.
+The top's root gates in ``clock_reset`` sit at the root of the core tree.
+Their enables are registered, so a gate passes the edge after the cycle in
+which its request rises, and each request therefore rises at least one cycle
+before the first edge its branch needs. The enable flops are set throughout a
+core reset. The tracker's gate lies inside the tracker and takes an
+unregistered enable from the tracker's own flops. The tree stage places every
+root gate, the tracker's included, beside the root mux in the middle of the
+band. The loads of a gate that spread over more than 260 um of
+half-perimeter are cut into groups within that span, the gate gets a clone
+there for each further group, and each gate or clone drives one trunk to its
+group.
 
 .. list-table::
    :header-rows: 1
@@ -955,14 +990,18 @@ Idle standard-cell power (links up, no packets) must stay below 15% of full
 load at TT. With no packets, every root gate of both levels is closed (see
 Clock gates), and only the branches that serve the admission path, the
 synchronizers and the register port keep clocking. The ratio comes from
-the ``idle`` and ``workload`` bench runs on the placed netlist.
+the ``idle`` and ``workload`` bench runs on the routed netlists, with their
+extracted parasitics and every pin's activity taken from the bench.
 
-RVT is named first, and flops are RVT. Clock buffers and clock gates are
-LVT at both levels, because the core_clk insertion limit binds: an RVT stage
-cost 40 to 72 ps where an LVT one costs about 30 ps (runs/, Partition closure
-and Top clock tree). LVT also serves where timing needs it. SLVT is used only on the named paths (the frame-complete
-test, the output head flag's multiplexer selects, the column write broadcast
-and the 512-bit read return), within 25% of cells.
+RVT is named first, and flops are RVT. The tree buffers and clock gates are
+built as LVT cells at both levels, because the core_clk insertion limit
+binds. An RVT stage cost 40 to 72 ps where an LVT one costs about 30 ps
+(runs/, Partition closure and Top clock tree). Cells that only add delay in
+a tree may be RVT, and the top's ECO gives each tree cell above the top's
+registers the LVT or the RVT flavor, whichever balances them (see Clock
+structure). LVT also serves where timing needs it. The flow loads only the RVT and LVT
+libraries, so no cell is SLVT, against the specification's limit of 25% of
+cells (release 1.4, ``make check-vt``).
 
 Budgets
 =======
