@@ -15,8 +15,11 @@ Release 1.4 is the build of record Release 1.4 build in runs/. It ran one
 ``make signoff`` in a fresh checkout of its flow, took the partition's stages
 through placement and the top's synthesis from the build of the 1.4
 candidate (record Release 1.4 candidate), whose inputs for those stages are
-the same, and ran every later stage. Its hand-off views come from
-``make handoff`` on that build. Release 1.3 (record Release 1.3 build)
+the same, and ran every later stage. One ``make signoff`` from an empty
+build folder in a clean checkout of the same files then gave the same
+figures, and the same hand-off views apart from their time stamps (record
+Release 1.4 from a clean checkout). The hand-off views come from
+``make handoff`` on these builds. Release 1.3 (record Release 1.3 build)
 built both levels from an empty build folder by one ``make signoff`` in a
 clean checkout. Release 1.2 (record Release 1.2 build) rebuilt the top
 from synthesis on the partition of release 1.1. Release 1.1
@@ -526,17 +529,17 @@ project stands in for each.
 Known weaknesses
 ================
 
-The block is not signed off. Release 1.4 (runs/, Release 1.4 build) gives
+The block is not signed off. Release 1.4 (runs/, Release 1.4 build, and
+Release 1.4 from a clean checkout) gives
 SIGNOFF PASS for the partition, and at the top only the two items above stay
 open, with their ``tool:`` reasons. Every project check passes on it, the
 hand-off views' timing check included. The README lists every target with
 its figure. The following weaknesses matter to you.
 
-- The top's full sign-off of release 1.4 ran while ``signoff/pending`` still
-  held the 1.4 candidate's setup row, which nothing failed under any more, so
-  its verdict reads SIGNOFF FAIL on that row alone. With the row removed, the
-  slack check was run again alone and gives OPEN with only the MAC inputs'
-  ``tool:`` row open. The top's full sign-off has not been run again.
+- The top's sign-off from a clean checkout reads SIGNOFF OPEN with only
+  the two ``tool:`` rows open, and SIGNOFF FAIL on those rows with
+  ``--release``, which allows nothing open (record Release 1.4 from a clean
+  checkout).
 - In shift, sign-off of release 1.4 finds no hold miss at any corner, MAC
   inputs included, and flat timing finds every hold met in both modes.
 - The partition's timing views limit every data input to an 80 ps edge, and

@@ -569,3 +569,21 @@ fix.
      - 0 router violations, drc passes
      - 6,472.0 standard cells
      - Release 1.4 build
+   * - release 1.4 from a clean checkout: ctb_port from synthesis in an empty build folder (``make -j2 signoff SIGNOFF_ARGS=--record`` at 799ff43, 8 threads)
+     - sign-off (SIGNOFF PASS, 28 checks; 29 with ``--release``), own checks
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations, drc passes
+     - 4,330.2 standard cells
+     - Release 1.4 from a clean checkout
+   * - release 1.4 from a clean checkout: ctb_top from synthesis on that partition (same run, 7 threads)
+     - sign-off (SIGNOFF OPEN, ``tool:`` rows only; FAIL with ``--release`` on those rows), own checks all pass
+     - +22.7
+     - 0
+     - -50.7 at FF, MAC inputs only (``tool:``); flat hold +9.8
+     - 0
+     - 0 router violations, drc passes
+     - 6,472.0 standard cells
+     - Release 1.4 from a clean checkout

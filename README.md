@@ -18,26 +18,23 @@ the middle of the north edge. It is the finish stage's picture
 (`reports/6_final.png`) after the ECO (runs/, Release 1.4 build).
 
 **Release 1.4, not signed off.** Release 1.4 is the commit that adds this
-paragraph; its flow files are those of commit afbaaf2. Its figures come from
-`make -j2 signoff SIGNOFF_ARGS=--record` in a fresh checkout of that flow
-(runs/, Release 1.4 build), in which the partition's stages through
-placement and the top's synthesis were taken from the candidate's build
-folder because their inputs are unchanged, and every later stage ran. The
-partition `ctb_port` gives SIGNOFF PASS (28 checks). At the top every item
-passed apart from the two `tool:` items, the MAC inputs' hold, which the
-command counts from the ideal receive clock, and `port_buffers`, which it
-cannot see inside the partition's abstract. Flat timing stands in for the
-first and the partition's own item for the second (Known weaknesses). That
-run's verdict was SIGNOFF FAIL only because `signoff/pending` still held
-the 1.4 candidate's setup row, which nothing failed under any more. With
-the row removed, the slack check run again alone (`signoff run
-signoff/ctb_top.toml --only slack`) gives OPEN, with only the MAC inputs'
-`tool:` row open; the top's full sign-off has not been run again.
-Every own check passed in that run, the idle power ratio at 14.6% and flat
-timing in both modes at every corner among them. `make handoff` then wrote
-both levels' views from that build in 1,267 s (partition 66 s, top 213 s,
-the view timing check the rest), and the view timing check passed at SS,
-TT and FF.
+paragraph; its flow, RTL, constraints and sign-off configuration are those
+of commit afbaaf2. One `make -j2 signoff SIGNOFF_ARGS=--record` from an
+empty build folder in a fresh clone of commit 799ff43, which carries the
+same files, rebuilt both levels to GDS, ECOs included, and ended with exit 0
+after 15,864 s (runs/, Release 1.4 from a clean checkout). The partition
+`ctb_port` gives SIGNOFF PASS (28 checks, and 29 with `--release`). The top
+`ctb_top` gives SIGNOFF OPEN, and its only open rows are the two `tool:`
+items: the MAC inputs' hold, which the command counts from the ideal receive
+clock, and `port_buffers`, which it cannot see inside the partition's
+abstract. Flat timing stands in for the first and the partition's own item
+for the second (Known weaknesses). With `--release`, where nothing may be
+open, those two rows fail the top. Every own check passed in that run. Its
+stage logs, sign-off figures, own check logs and hand-off views match the
+release 1.4 build's (runs/, Release 1.4 build), whose figures fill the
+table. `make handoff` in the same checkout wrote both levels' views in
+1,537 s (partition 65 s, top 305 s, the view timing check the rest, beside
+the top's sign-off), and the view timing check passed at SS, TT and FF.
 
 Two flow changes separate release 1.4 from the 1.4 candidate. The
 partition's tree splits only trunks behind a clock gate, since the clones
@@ -141,8 +138,8 @@ check only as an open item of `signoff/pending`.
   SS, 8.8 ps over its 275 ps share, on the statistics counters' branch,
   where one trunk buffer drove 27 leaves over 81 um. Release 1.4's
   trunk split brings it to 256.4 ps. The partition's SRAM read clocks tap the ungated tree behind its
-  balancing delay and come 10 to 24 ps after the register mean at SS on the
-  routed partition, so the plan's early tap is not met there; hold repair covers
+  balancing delay and come 14.0 to 28.3 ps after the register mean at SS on
+  the routed partition of release 1.4, so the plan's early tap is not met there; hold repair covers
   those inputs.
 - Release 1.3's partition views hold one setup and one hold figure for each
   input, taken with a BUFx4 at the pin, and clock-to-output arcs from the
@@ -153,12 +150,9 @@ check only as an open item of `signoff/pending`.
   The sign-off command reads one view per corner, the late one, so at the
   top it takes the partitions' latest clock-to-output arcs for hold too;
   flat timing and the view timing check cover the boundary.
-- The top's full sign-off of release 1.4 ran with the candidate's setup row
-  still in `signoff/pending`, so its verdict reads SIGNOFF FAIL on that row
-  alone. With the row removed, the slack check alone gives OPEN on the
-  `tool:` row only; the full sign-off has not been run again. The release's
-  partition stages through placement and top synthesis come from the
-  candidate's build, with the same inputs (runs/, Release 1.4 build).
+- The top is not signed off. Its sign-off from a clean checkout is OPEN on
+  the two `tool:` rows above, and FAIL on them with `--release` (runs/,
+  Release 1.4 from a clean checkout).
 - The frame-complete test compares each valid watermark with `base` on its
   two low bits. The invariant behind it, that every valid watermark lies in
   `base` to `base`+3, is proved on the RTL (`make formal-tracker`), as is
@@ -234,8 +228,11 @@ power ratio's netlist bench about 35 minutes of it
 (runs/, Release 1.3 build). In the release 1.4 build the top's stages
 took 799 s (placement), 1,006 s (tree), 2,586 s (routing) and about
 3,300 s for the two ECO rounds, and the whole `make -j2 signoff` from the
-partition's tree stage 17,243 s. It runs
-outside CI.
+partition's tree stage 17,243 s. From an empty build folder the same flow
+took 15,864 s (4 hours 24 minutes): the partition was written after
+46 minutes, the top's final database after 2 hours 55 minutes, and its
+sign-off and the own checks took the rest (runs/, Release 1.4 from a clean
+checkout). It runs outside CI.
 Stages are redone when the content of their inputs changes, and every product
 goes to `build/`.
 
@@ -246,7 +243,9 @@ from its final stages, without a sign-off run, and then runs the view timing
 check. A file is remade only when the content of its inputs changes. On
 the built stages of release 1.4 it took 66 s for `ctb_port` and 213 s for
 `ctb_top` (the top's views included), and 1,267 s with the view timing
-check (runs/, Release 1.4 build). On the
+check (runs/, Release 1.4 build). From the clean release build it took 65 s
+and 305 s, and 1,537 s with the check, beside the top's sign-off and the
+own checks (runs/, Release 1.4 from a clean checkout). On the
 built stages of release 1.3 it took 67 s for `ctb_port` and 383 s for
 `ctb_top` (the top's views included) beside the top's sign-off run, and
 about 22 minutes with the view timing check; release 1.2 took 45 s and
