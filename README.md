@@ -17,11 +17,12 @@ frame tracker and register port in the west area, and the core clock pins in
 the middle of the north edge. It is the finish stage's picture
 (`reports/6_final.png`) after the ECO (runs/, Release 1.4 build).
 
-**Release 1.4, not signed off.** Release 1.4 is the commit that adds this
-paragraph; its flow, RTL, constraints and sign-off configuration are those
-of commit afbaaf2. One `make -j2 signoff SIGNOFF_ARGS=--record` from an
-empty build folder in a fresh clone of commit 799ff43, which carries the
-same files, rebuilt both levels to GDS, ECOs included, and ended with exit 0
+**Release 1.4, not signed off.** Release 1.4 is the commit that records
+its clean build in this paragraph. Its flow, RTL and constraints are those
+of commit afbaaf2, and its `signoff/pending` that of commit 799ff43, which
+changed only documents, run records and that list after afbaaf2. One
+`make -j2 signoff SIGNOFF_ARGS=--record` from an empty build folder in a
+fresh clone of 799ff43 rebuilt both levels to GDS, ECOs included, and ended with exit 0
 after 15,864 s (runs/, Release 1.4 from a clean checkout). The partition
 `ctb_port` gives SIGNOFF PASS (28 checks, and 29 with `--release`). The top
 `ctb_top` gives SIGNOFF OPEN, and its only open rows are the two `tool:`
