@@ -564,6 +564,17 @@ foreach inst [$block_db getInsts] {
 }
 puts "cloned the leaf driver of $cloned far flops"
 
+# Count the input pins on a clock net
+proc clock_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Balance the leaves of each branch around the branch's mean arrival
 # The builder balances the flops against the gate copies coarsely, leaving some leaves 80 ps early or late.
 # A late leaf moves its driver one trunk stage up, at most twice, and an early one gets a buffer ahead of its driver in each pass.
@@ -674,6 +685,15 @@ foreach clock {rx_clk core_clk} {
       set mean [dict get $means $branch]
       if {$arrival > $mean + $balance_window && [llength [lsearch -all -exact $raised [[$input getInst] getName]]] < 2} {
         set parent [parent_net [$input getNet]]
+
+        # Leave a late leaf where it is once the trunk above it carries trunk_fanout loads
+        # Without the limit, four passes under OpenROAD 26Q2 raised 324 leaves onto one statistics trunk, which made the
+        # trunk late in turn. Split into 34 buffers on one gate output of 100 fF, it took 683 ps of slew at SS, and the
+        # core tree spread over 238.9 ps after the tree stage, against 40.8 ps with the limit (runs/, Partition tree balance).
+        if {$parent ne "" && $parent ne "NULL" && [clock_loads $parent] >= $trunk_fanout} {
+          puts [format "keep %s at %.1f ps: %s has %d loads" [[$input getInst] getName] [expr {$arrival * 1e12}] [$parent getName] [clock_loads $parent]]
+          continue
+        }
         if {$parent ne "" && $parent ne "NULL"} {
           puts [format "raise %s at %.1f ps" [[$input getInst] getName] [expr {$arrival * 1e12}]]
           $input disconnect

@@ -379,8 +379,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # read the paths into the slot presence registers at +25.5 ps, and sign-off read -3.4 ps at SS on the same wires. A gate
 # copy that the repair placed on the shift-window top lay 146 ps of wire and cell from its driver, and sign-off read
 # -50.3 ps at SS through it (runs/, Clean sign-off build), so gate cloning stays off in both. Buffer removal stays off as
-# well.
-set setup_margin [dict get {ctb_port 0 ctb_top 25} $block]
+# well. The partition keeps 10 ps, because its first round routes every net again after the repair.
+set setup_margin [dict get {ctb_port 10 ctb_top 25} $block]
 
 # Route every net globally before the setup repair
 # The repair's moves report each changed net to the global router, and with no global routes in the session OpenROAD 26Q2
