@@ -687,9 +687,10 @@ foreach clock {rx_clk core_clk} {
         set parent [parent_net [$input getNet]]
 
         # Leave a late leaf where it is once the trunk above it carries trunk_fanout loads
-        # Without the limit, four passes under OpenROAD 26Q2 raised 324 leaves onto one statistics trunk, which made the
-        # trunk late in turn. Split into 34 buffers on one gate output of 100 fF, it took 683 ps of slew at SS, and the
-        # core tree spread over 238.9 ps after the tree stage, against 40.8 ps with the limit (runs/, Partition tree balance).
+        # Without the limit, four passes under OpenROAD 26Q2 raised 324 leaves, and one statistics trunk ended with 323
+        # loads, which made it late in turn. Split into 34 buffers on one gate output of 100 fF, it took 683 ps of slew at
+        # SS, and the core tree spread over 238.9 ps after the tree stage, against 40.8 ps with the limit (runs/, Partition
+        # tree balance).
         if {$parent ne "" && $parent ne "NULL" && [clock_loads $parent] >= $trunk_fanout} {
           puts [format "keep %s at %.1f ps: %s has %d loads" [[$input getInst] getName] [expr {$arrival * 1e12}] [$parent getName] [clock_loads $parent]]
           continue
