@@ -93,7 +93,12 @@ the routing stage's wires. The sign-off runs of both levels failed:
 
 The monitor judged a ``reg_ack`` rise at cycle 0 from the random flop values
 of gate simulation, before any reset. It now judges only after a core reset
-has ended, and the RTL bench passes with it. The partition's clock figures
-come from routing its clock nets again after the tree was balanced on the
-routing stage's wires. The own checks, the hand-off and ``--release`` were
-not run on this build.
+has ended, and the RTL bench passes with it. The partition's slack item
+failed on setup at SS (-22.6 ps on four statistics endpoints) and on hold in
+``shift`` (-135.4 ps at SS on 51 paths from the receive half's descriptor
+registers into the read side). The clock figures were already on the routing
+stage's database, so they do not come from the ECO's new clock routes. They
+come from the tree stage, whose balancing left ``core_clk`` with 238.9 ps of
+skew and a mean insertion of 433.2 ps at SS against 188.2 ps for ``rx_clk``
+(record Partition tree balance). The own checks, the hand-off and
+``--release`` were not run on this build.

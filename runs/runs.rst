@@ -587,3 +587,30 @@ fix.
      - 0 router violations, drc passes
      - 6,472.0 standard cells
      - Release 1.4 from a clean checkout
+   * - release 1.5 on OpenROAD 26Q2: ctb_port from synthesis in an empty build folder (``make -j2 signoff SIGNOFF_ARGS=--record`` at f93c3fc, 8 threads)
+     - sign-off (SIGNOFF FAIL: gatesim, slack, clocks, electrical)
+     - -22.6
+     - -
+     - +3.9 func, -135.4 shift
+     - 0
+     - 0 router violations, drc passes
+     - 4,774.5 standard cells
+     - Release 1.5 build on OpenROAD 26Q2
+   * - release 1.5 on OpenROAD 26Q2: ctb_top from synthesis on that partition (same run, 12 threads)
+     - sign-off (SIGNOFF FAIL: gatesim, levels)
+     - 0.0
+     - -
+     - -148.2 at SS, MAC inputs (``tool:``)
+     - 0
+     - 0 router violations
+     - 6,482.1 standard cells
+     - Release 1.5 build on OpenROAD 26Q2
+   * - ctb_port tree stage again on the release 1.5 placement, raise limited to trunks under 16 loads (trial A) and no raise (trial D), 4 threads
+     - tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Partition tree balance
