@@ -92,3 +92,67 @@ formal-tracker-fault: formal-tool
 	if [ $$status -ne 2 ] || ! grep -q "failed assertion .*frame_tracker_proof.sv" $(TRACKER_FAULT)/run.log; then \
 	  echo "formal: fault gave no counterexample (exit $$status)"; exit 1; fi
 	@echo "formal: fault found, trace in $(TRACKER_FAULT)/run/engine_0/trace.vcd"
+
+# Receive reset wait proof
+
+RESET_WAIT_BUILD := build/formal/reset_wait
+RESET_WAIT_MUTANTS := build/formal/reset_wait_mutants
+RESET_WAIT_LIMIT := 600
+RESET_WAIT_PROGRESS := 'engine_0.*(Checking assertions in step|Reached cover|Assert failed|Property proved|Status returned)|summary|DONE'
+
+.PHONY: formal-reset-wait formal-reset-wait-fault formal-reset-wait-mutants formal-abc-tool
+
+formal-abc-tool:
+	@command -v yosys-abc >/dev/null 2>&1 || { echo "formal: yosys-abc is not installed"; exit 1; }
+
+# Run one task of the reset wait proof, keeping its exit code beside its log
+define reset_wait_task
+	@mkdir -p $(RESET_WAIT_BUILD)
+	@echo "formal: reset wait $(1) (limit $(RESET_WAIT_LIMIT) s, log $(RESET_WAIT_BUILD)/$(1).log)"
+	@{ timeout $(RESET_WAIT_LIMIT) sby -f formal/reset_wait.sby -d $(RESET_WAIT_BUILD)/$(1) $(1); echo $$? > $(RESET_WAIT_BUILD)/$(1).rc; } 2>&1 \
+	  | tee $(RESET_WAIT_BUILD)/$(1).log | { grep -E --line-buffered $(RESET_WAIT_PROGRESS) || true; }
+	@status=$$(cat $(RESET_WAIT_BUILD)/$(1).rc); \
+	if [ $$status -eq 124 ]; then echo "formal: reset wait $(1) ran past $(RESET_WAIT_LIMIT) s"; exit 1; fi
+endef
+
+# Require a closed proof, or every cover reached
+define reset_wait_pass
+	@status=$$(cat $(RESET_WAIT_BUILD)/$(1).rc); \
+	if [ $$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(RESET_WAIT_BUILD)/$(1).log; then \
+	  echo "formal: reset wait $(1) not closed (exit $$status)"; exit 1; fi
+	@echo "formal: reset wait $(1) passed"
+endef
+
+# Prove that the front hold equals the FIFO reset outside the receive reset, and reach each cover
+formal-reset-wait: formal-tool formal-abc-tool
+	$(call reset_wait_task,proof)
+	$(call reset_wait_pass,proof)
+	$(call reset_wait_task,cover)
+	$(call reset_wait_pass,cover)
+	@reached=$$(grep -c "summary: *reached cover statement" $(RESET_WAIT_BUILD)/cover.log); \
+	if [ $$reached -ne 3 ]; then echo "formal: reset wait cover reached $$reached of 3 statements"; exit 1; fi
+
+# Check that a receive reset of one rx_clk edge gives a counterexample
+formal-reset-wait-fault: formal-tool
+	$(call reset_wait_task,fault)
+	@status=$$(cat $(RESET_WAIT_BUILD)/fault.rc); \
+	if [ $$status -ne 2 ] || ! grep -q "failed assertion .*reset_wait_proof.sv" $(RESET_WAIT_BUILD)/fault.log; then \
+	  echo "formal: reset wait fault gave no counterexample (exit $$status)"; exit 1; fi
+	@echo "formal: reset wait fault found, trace in $(RESET_WAIT_BUILD)/fault/engine_0/trace.vcd"
+
+# Prove the same on the two surviving mutants of the wait flag
+# Each copy must differ from the RTL in exactly one line, so that an edit of the RTL cannot leave a copy unmutated.
+formal-reset-wait-mutants: formal-tool formal-abc-tool
+	@mkdir -p $(RESET_WAIT_MUTANTS)/hold $(RESET_WAIT_MUTANTS)/wait
+	@echo "formal: mutant hold, rx_waiting at 0 in rx_front_hold"
+	sed "s/assign rx_front_hold = rx_waiting || rx_fifo_reset;/assign rx_front_hold = 1'b0 || rx_fifo_reset;/" \
+	  rtl/packet_fifo.sv > $(RESET_WAIT_MUTANTS)/hold/packet_fifo.sv
+	test $$(diff rtl/packet_fifo.sv $(RESET_WAIT_MUTANTS)/hold/packet_fifo.sv | grep -c '^>') -eq 1
+	@echo "formal: mutant wait, rx_reset_n at 1 in rx_waiting"
+	sed "s/rx_waiting <= !rx_reset_n || (rx_waiting && !core_reset_seen);/rx_waiting <= !1'b1 || (rx_waiting \&\& !core_reset_seen);/" \
+	  rtl/packet_fifo.sv > $(RESET_WAIT_MUTANTS)/wait/packet_fifo.sv
+	test $$(diff rtl/packet_fifo.sv $(RESET_WAIT_MUTANTS)/wait/packet_fifo.sv | grep -c '^>') -eq 1
+	$(call reset_wait_task,mutant_hold)
+	$(call reset_wait_pass,mutant_hold)
+	$(call reset_wait_task,mutant_wait)
+	$(call reset_wait_pass,mutant_wait)

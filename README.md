@@ -139,7 +139,15 @@ SymbiYosys proof (`make formal-tracker`, outside CI) shows on the tracker at
 64 sources that every valid watermark lies in `base` to `base`+3 and that the
 frame-complete test's two-bit compare equals the full difference, and
 `make formal-tracker-fault` shows it failing once the release no longer
-clears stale watermarks.
+clears stale watermarks. A second proof (`make formal-reset-wait`, outside
+CI) covers the packet FIFO's wait flag. With the receive reset low for at
+least 8 `rx_clk` edges, `rx_front_hold` equals `rx_fifo_reset` whenever
+`rx_reset_n` is high, so the flag never changes what the port receives.
+The two control mutants of the flag that survive the partition's sign-off
+draw are proved the same way (`make formal-reset-wait-mutants`), and
+`make formal-reset-wait-fault` requires the counterexample that a reset of
+one edge gives. Its cover task reaches a second receive reset in which the
+flag alone holds the front.
 
 The project's own checks cover what the sign-off command does not judge:
 scan shift through every chain (`make check-scan`), no control output
@@ -197,12 +205,15 @@ check only as an open item of `signoff/pending`.
   mode only. Nine of the tracker's RTL assertions depend on the port turn,
   the lanes or the read sequencer and are checked in simulation only (plan,
   section Watermark window proof).
-- The first ECO round at the top routes every signal net again, apart from
-  the clock nets, because routing only the changed nets stopped on a
-  scan-enable pin without an access point (DRT-1231) and the retry left 378
-  violations (runs/, Release build). Routed again, the clock nets had moved
-  two partition pins 62 ps late in a trial on release 1.1 (runs/, Top clock
-  flavors). The second round routes only the nets that it changes.
+- The first ECO round of each level routes every net again, clock nets
+  included, with the stored pin access points cleared. Under OpenROAD 26Q2
+  the partition's first round kept 448 routing violations whenever wires of
+  the routing stage stayed, and none once every wire was routed anew
+  (runs/, Release 1.5 build on OpenROAD 26Q2). Clock routes made again can
+  move the partitions' pins at the top, which a trial on release 1.1 showed
+  as 62 ps late on two pins (runs/, Top clock flavors), so the top's second
+  round balances its clock flavors again on the extraction of the new
+  routes. The second round routes only the nets that it changes.
 - Repair on the top built buffer chains up to 29 deep on the tracker's
   frame registers; the chain tracers search 64 cells deep for that reason.
 - Mutant survivors of the sign-off draw on the release 1.3 RTL (27 of 30
@@ -218,6 +229,28 @@ check only as an open item of `signoff/pending`.
   u_frame_tracker.u_timing_gate passed 500 edges while idle"). The two watermark-bit mutants that
   survived the window compare of the frame-complete test are caught by the
   watermark-bit cases of `+test=frames`.
+- Mutant survivors of the partition's sign-off draw on the current RTL (28
+  of 30, and 18 of 20 control mutants): a toggle synchronizer stage inverted
+  (masked by reset), the receive clock gate's enable held on by `rx_busy`
+  (clock power only, since every flop on the gated clock then reloads its
+  own value), and the two wait-flag mutants of the packet FIFO, which are
+  equivalent on legal resets (`make formal-reset-wait-mutants`).
+- The wait-flag proof runs in functional mode with a model of the inputs:
+  both clocks may have an edge in one solver step, `rx_rst_n` changes only
+  in a step without an edge, `core_clk` has at least two rising edges in
+  each `rx_clk` period and may otherwise stop, and synchronizer flops take
+  a definite value. It closes for receive resets of 3 edges or more and fails
+  for 1 and 2. It copies the partition's reset path instead of instantiating
+  `ctb_port`, and the step from the flag to what the port receives rests on
+  the receive front's RTL (`front_reset` is `!rx_reset_n || front_hold`).
+- A receive reset during which `core_clk` stands is not covered. With
+  `core_clk` stopped until `rx_rst_n` has risen, the core half never sees the
+  reset, `rx_front_hold` stays at 1, and the port ignores its MAC until the
+  next core or receive reset. A scratch simulation of the partition and a
+  cover run of the wait-flag harness with that clock stopped showed it,
+  and neither is kept as a test. The
+  Integration Notes let `rx_clkN` stop during a reset but do not say that
+  `core_clk` must run during a receive reset.
 - Paths through the bank SRAMs and the partition's two-clock SRAMs rest on
   models that have only a typical corner, so their figures are estimates.
 - The top's drc runs on a fifth of its windows, as the check does for a
@@ -230,7 +263,7 @@ SIGNOFF PASS signs a level off), OpenROAD with OpenSTA, Yosys with the slang
 front end, Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). `make model`
 also needs Debian's `rumur` package and a C compiler, and `make formal-tracker`
-needs SymbiYosys and Yices.
+and `make formal-reset-wait` need SymbiYosys, Yices and `yosys-abc`.
 
 ## Building and testing
 
