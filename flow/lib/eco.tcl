@@ -149,7 +149,7 @@ proc legalize_new {masters_before} {
 # alone included, and none once every wire was routed anew (runs/, Release 1.5 build on OpenROAD 26Q2). Earlier, the
 # top's first round had stopped on a scan-enable pin without an access point (DRT-1231) when it routed only the changed
 # nets. The second round changes few nets and keeps every other wire, so that its repairs hold on the wires they were
-# timed on. Routing runs again while violations are left.
+# timed on. Where a pass leaves violations, every net is routed again once, and violations left after that stop the round.
 proc reroute_changed {pins_before label every_net} {
   global route_adjustments reports vt_list fill_cells
   set changed 0
@@ -222,8 +222,7 @@ proc reroute_changed {pins_before label every_net} {
       continue
     }
     if {!$failed} {
-      puts "[drt::detailed_route_num_drvs] violations left after detailed routing: routing again"
-      continue
+      error "[drt::detailed_route_num_drvs] violations left after every net was routed again"
     }
 
     # Route every signal net again where a kept wire left a net open
@@ -413,8 +412,18 @@ if {$eco_step eq "repair"} {
   reroute_changed $pins_before eco 1
   set saved $eco_build/5_repair.odb
 } else {
-  reroute_changed $pins_before eco_refine 0
   set saved $eco_build/5_route.odb
+
+  # Keep the first round's database where the second round's edits cannot be routed clean
+  # On the partition of release 1.5, 42 hold buffers that the second round added to raise hold from +2.07 ps to its
+  # margin left 35 shorts and spacing violations, and routing every net again left the same 35. The first round's
+  # database had routed clean and met setup and hold on its own extraction.
+  if {[catch {reroute_changed $pins_before eco_refine 0} message]} {
+    puts "second round not routed clean ($message): keeping the first round's database"
+    file copy -force $eco_build/5_repair.odb $saved
+    puts "saved $saved"
+    return
+  }
 }
 write_db $saved
 puts "saved $saved"
