@@ -558,16 +558,21 @@ module ctb_tb;
   end
 
   // judge acknowledges only once a core reset has ended, since the flops start at any value
+  // Scan shift loads tester data into the same flops, so judging stops there until the next core reset.
   bit reset_seen = 1'b0;
 
   always @(posedge core_rst_n) begin
     reset_seen = 1'b1;
   end
 
+  always @(posedge scan_mode) begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge reg_ack) begin
     realtime rose_ns;
     rose_ns = $realtime;
-    if (!reset_seen) begin
+    if (!reset_seen || scan_mode) begin
       rdata_at_ack = reg_rdata;
     end else begin
 
