@@ -614,3 +614,21 @@ fix.
      - -
      - -
      - Partition tree balance
+   * - release 1.5 second build: ctb_port with the tree's raise limit and the ECO's fallback to its first round (``make -j2 signoff SIGNOFF_ARGS=--record`` from 31ab44e, 8 threads)
+     - sign-off (SIGNOFF OPEN on its clock slew row, 26 passed)
+     - +16.3
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations, drc passes
+     - 4,333.8 standard cells
+     - Release 1.5 second build
+   * - release 1.5 second build: ctb_top from synthesis on that partition (same run, 12 threads)
+     - sign-off (SIGNOFF FAIL: gatesim, slack, electrical)
+     - -46.8
+     - -3,444
+     - -31.2 at SS on top registers; -40.1 at FF, MAC inputs (``tool:``)
+     - 0
+     - 0 router violations, drc passes
+     - 6,407.6 standard cells
+     - Release 1.5 second build

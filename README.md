@@ -24,20 +24,26 @@ its release pointer only once the receive half is seen in reset,
 `reg_rdata` loads one edge before `reg_ack` (which rises on the tenth or
 eleventh edge) under 0.9 ns register-port bounds, and the idle power check
 judges each level, so it fails on the partition (19.7% in release 1.4,
-listed in `signoff/pending`). The new layout ran on OpenROAD 26Q2, on which
-release 1.4's ECO crashed and then left routing violations. The ECO now
+listed in `signoff/pending`). The new layout runs on OpenROAD 26Q2. Its ECO
 routes every net globally before its setup repair, routes every net again
-in its first round, clock nets included, and clears the stored access
-points before detailed routing (runs/, Release 1.5 build on OpenROAD 26Q2).
-With those changes both levels were built to GDS, but their sign-off runs
-failed: `gatesim` on both levels, where the bench's read-data monitor judged
-a `reg_ack` rise from the random start before reset (the monitor now waits
-for a core reset, and the RTL bench passes), and on `ctb_port` the slack,
-clocks (port register skew 74.9 ps against 50 ps at SS) and electrical
-(42 clock pins over the slew limit at SS) items after the first round's full
-reroute; `ctb_top` fails its levels check on the partition. That build has
-not been repeated. Release 1.4, below, stays the last release whose layout
-matched its RTL.
+in its first round, clock nets included, clears the stored access points
+before detailed routing, and keeps the first round's database where the
+second round's edits cannot be routed clean. The partition's tree raises a
+late leaf only onto a trunk with fewer than 16 loads, since under 26Q2 the
+balancing had run away to 238.9 ps of `core_clk` skew (runs/, Partition
+tree balance). The second build of release 1.5 (runs/, Release 1.5 second
+build) gives `ctb_port` SIGNOFF OPEN: setup +16.3 ps and hold +2.1 ps at
+SS, with six clock pins of the statistics read trunk over the slew limit
+(343.1 ps against 320 ps, listed in `signoff/pending`). `ctb_top` fails
+sign-off on setup (-46.8 ps at SS in the frame tracker), on hold of top
+registers in both modes (-31.2 ps at SS, 11 endpoints in `shift`), on two
+scan-enable pins at 320.4 ps, and on `gatesim`, where the read-data monitor
+judged scan shift on the final netlist (mended in the bench since). Both
+levels' second ECO rounds were discarded because their routing kept
+violations. The top's ECO read setup -2.6 ps on the same database where
+sign-off reads -46.8 ps, and that gap is not yet explained. The new layout
+is not signed off. Release 1.4, below, stays the last release whose
+layout matched its RTL.
 
 **Release 1.4, not signed off.** Release 1.4 is the commit that records
 its clean build in this paragraph. Its flow, RTL and constraints are those
