@@ -85,8 +85,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_routing_layers -signal $min_layer-$top_layer -clock $clock_min_layer-$top_layer
 
-# Record the pins, places and masters of every signal net
-# A resized cell keeps its place but not its pin shapes, so its master counts as a change of its nets.
+# A master's footprint: its name without the threshold flavor
+# The flavors of a cell share their outline and pin shapes (only the threshold implant layer differs), so a swap of flavor
+# moves no wire and needs no legalization.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t}
+}
+
+# Record the pins, places and footprints of every signal net
+# A resized cell keeps its place but not its pin shapes, so its footprint counts as a change of its nets.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -96,19 +103,19 @@ proc net_pins {} {
     set entries {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[footprint [[$inst getMaster] getName]]"
     }
     dict set pins [$net getName] [lsort $entries]
   }
   return $pins
 }
 
-# Record each placed cell's master
+# Record each placed cell's footprint
 proc placed_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
+      dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
     }
   }
   return $masters
@@ -125,7 +132,7 @@ proc legalize_new {masters_before} {
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [footprint [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } else {
@@ -149,7 +156,9 @@ proc legalize_new {masters_before} {
 # alone included, and none once every wire was routed anew (runs/, Release 1.5 build on OpenROAD 26Q2). Earlier, the
 # top's first round had stopped on a scan-enable pin without an access point (DRT-1231) when it routed only the changed
 # nets. The second round changes few nets and keeps every other wire, so that its repairs hold on the wires they were
-# timed on. Where a pass leaves violations, every net is routed again once, and violations left after that stop the round.
+# timed on. Where the first round's pass leaves violations, every net is routed again once, and violations left after that
+# stop the round; violations left by the second round's pass stop it at once, since routing every net again had left the
+# same violations on both levels of release 1.5 (runs/, Release 1.5 second build).
 proc reroute_changed {pins_before label every_net} {
   global route_adjustments reports vt_list fill_cells
   set changed 0
@@ -190,10 +199,13 @@ proc reroute_changed {pins_before label every_net} {
       $iterm clearPrefAccessPoints
     }
   }
+  # The second round's passes end at the 24th iteration: the top's and the partition's second rounds of release 1.5 held
+  # 65 and 35 violations unchanged from about the tenth to the 64th, where the first rounds ended clean by the seventh.
+  set iterations [expr {$::eco_step eq "repair" ? {} : {-droute_end_iter 24}}]
   set rerouted_all 0
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${label}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/${label}_drc.rpt -verbose 1 {*}$iterations} message]
     set output [utl::teeStringEnd]
     if {!$failed && [drt::detailed_route_num_drvs] == 0} {
       global_connect
@@ -204,7 +216,7 @@ proc reroute_changed {pins_before label every_net} {
     # On the partition of release 1.5 the first round left 448 shorts and spacing violations through four passes, and
     # again after every signal net was routed anew with the clock wires kept. With the clock wires and the stored access
     # points cleared as well, the router ended with none.
-    if {!$failed && !$rerouted_all} {
+    if {!$failed && !$rerouted_all && $::eco_step eq "repair"} {
       puts "[drt::detailed_route_num_drvs] violations left after detailed routing: routing every net again"
       set every_net 1
       set rerouted_all 1
@@ -222,7 +234,7 @@ proc reroute_changed {pins_before label every_net} {
       continue
     }
     if {!$failed} {
-      error "[drt::detailed_route_num_drvs] violations left after every net was routed again"
+      error "[drt::detailed_route_num_drvs] violations left after detailed routing"
     }
 
     # Route every signal net again where a kept wire left a net open
@@ -329,6 +341,17 @@ source flow/lib/clock_flavors.tcl
 if {$block eq "ctb_top"} {
   balance_clock_flavors core_clk [lindex $corners 0] [expr {$eco_step eq "repair" ? 1 : 3}] [expr {$eco_step eq "repair"}]
 }
+
+# Save the second round's start, the first round's routed database with the balanced flavors
+# A flavor swap keeps the cell's pins and outline (only the threshold implant layer differs), so the wires stay as routed,
+# and the second round falls back to this database where its own edits cannot be routed clean. Kept without the balance,
+# the release 1.5 top read -46.8 ps of setup and -31.2 ps of hold at SS at sign-off, where the balanced database had read
+# -2.6 ps and -4.9 ps on the same extraction (runs/, Release 1.5 second build).
+file delete -force $eco_build/refine_fell_back
+if {$eco_step eq "refine"} {
+  write_db $eco_build/5_balanced.odb
+  puts "saved $eco_build/5_balanced.odb"
+}
 set pins_before [net_pins]
 set masters_before [placed_masters]
 remove_fillers
@@ -381,6 +404,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # well. The partition keeps 10 ps, because its first round routes every net again after the repair.
 set setup_margin [dict get {ctb_port 10 ctb_top 25} $block]
 
+# The second round's retry repairs hold to no margin, with fewer buffers, where its first try could not be routed clean
+if {$eco_step eq "refine" && [info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  puts "hold margin $hold_margin ps for the retry"
+}
+
 # Route every net globally before the setup repair
 # The repair's moves report each changed net to the global router, and with no global routes in the session OpenROAD 26Q2
 # crashed on the first move (signal 11 in GlobalRouter::addDirtyNet from a cell swap, and in getPinGridPositions from
@@ -419,8 +448,11 @@ if {$eco_step eq "repair"} {
   # margin left 35 shorts and spacing violations, and routing every net again left the same 35. The first round's
   # database had routed clean and met setup and hold on its own extraction.
   if {[catch {reroute_changed $pins_before eco_refine 0} message]} {
-    puts "second round not routed clean ($message): keeping the first round's database"
-    file copy -force $eco_build/5_repair.odb $saved
+    puts "second round not routed clean ($message): keeping the first round's database with the balanced flavors"
+    file copy -force $eco_build/5_balanced.odb $saved
+    set marker [open $eco_build/refine_fell_back w]
+    puts $marker $message
+    close $marker
     puts "saved $saved"
     return
   }
