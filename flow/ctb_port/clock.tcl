@@ -721,6 +721,9 @@ split_trunks $trunk_fanout $trunk_fanout $trunk_span
 # instead of a pad on every leaf.
 set branch_window 10e-12
 set delay_step 18e-12
+set repeat_cost 20e-12
+set repeat_reach 80
+set repeat_near 50
 set delays 0
 foreach clock {rx_clk core_clk} {
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -748,6 +751,47 @@ foreach clock {rx_clk core_clk} {
         continue
       }
       set root [$block_db findInst $branch]
+
+      # Repeat a far-reaching root gate net at the centre of its loads, where the branch has room for the stage
+      # The statistics read gate sits at the clock pin on the north edge and drove twelve trunk buffers up to 105 um
+      # south of it. Routed, the far ones took 343 ps of edge at SS against the 320 ps limit (runs/, Release 1.5 second
+      # build). The buffer takes the place of delay buffers ahead of the gate, and later passes pad what is left.
+      if {$pass == 0 && [string match ICG* [[$root getMaster] getName]] && $latest - $mean > $repeat_cost} {
+        set root_net [[$root findITerm GCLK] getNet]
+        set entries [lmap iterm [$root_net getITerms] {
+          expr {[$iterm isInputSignal] ? [list $iterm {*}[[$iterm getInst] getLocation]] : [continue]}
+        }]
+        lassign [$root getLocation] root_x root_y
+        set reach 0
+        foreach entry $entries {
+          set reach [expr {max($reach, abs([lindex $entry 1] - $root_x) + abs([lindex $entry 2] - $root_y))}]
+        }
+        set far {}
+        foreach entry $entries {
+          if {abs([lindex $entry 1] - $root_x) + abs([lindex $entry 2] - $root_y) > $repeat_near * $dbu} {
+            lappend far $entry
+          }
+        }
+        if {[llength $far] > 1 && $reach > $repeat_reach * $dbu} {
+          set entries $far
+          set repeater [odb::dbInst_create $block_db [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "${branch}_repeat"]
+          set repeat_net [odb::dbNet_create $block_db "[$root_net getName]_repeat"]
+          $repeat_net setSigType CLOCK
+          [$repeater findITerm A] connect $root_net
+          [$repeater findITerm Y] connect $repeat_net
+          foreach entry $entries {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $repeat_net
+          }
+          $repeater setLocation {*}[centre $entries]
+          $repeater setPlacementStatus PLACED
+          puts [format "repeat %s at the centre of its %d far loads, up to %.1f um from the gate" [$root_net getName] \
+            [llength $entries] [expr {double($reach) / $dbu}]]
+          incr changed
+          continue
+        }
+      }
       set input [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
       for {set k 0} {$k < $count} {incr k} {
         set upper_net [$input getNet]
