@@ -228,13 +228,18 @@ place_root_gates $mux_location
 # Split the register loads into a west and an east group around two centres
 # The register loads east of the west area (descriptor registers and chain-start latches by the partitions) get a trunk of their own, because the west tree reached them 100 ps late.
 # Each load joins the nearer centre, because a frame tracker gate just east of the bank row's edge, sent to the east tree by position alone, was clocked 230 ps late.
-set bank_row_x [tcl::mathfunc::min {*}[lmap entry $bank_clocks {lindex [[lindex $entry 0] getLocation] 0}]]
+# The split starts at the loads' median x, so that each group holds about half of them: the tree builder takes at most 15 sinks
+# under each leaf of its H-tree, and in a wide group with most loads at one end it joins loads to a far leaf buffer (145 um
+# away and 460 ps of slew at a leaf buffer input, from a split at the bank row's west edge that left 8 and 94 loads).
+# The centres move until no load changes side, for at most 50 rounds.
 set register_loads [lmap iterm [$register_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set load_xs [lsort -integer [lmap iterm $register_loads {lindex [[$iterm getInst] getLocation] 0}]]
+set split_x [lindex $load_xs [expr {[llength $load_xs] / 2}]]
 set sides [dict create]
 foreach iterm $register_loads {
-  dict set sides $iterm [expr {[lindex [[$iterm getInst] getLocation] 0] < $bank_row_x ? "west" : "east"}]
+  dict set sides $iterm [expr {[lindex [[$iterm getInst] getLocation] 0] < $split_x ? "west" : "east"}]
 }
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 50} {incr round} {
   set sums [dict create west {0 0 0} east {0 0 0}]
   dict for {iterm side} $sides {
     lassign [[$iterm getInst] getLocation] x y
@@ -272,6 +277,8 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+puts [format "register loads split from x %.1f um: %d west, %d east after %d rounds" [expr {$split_x / double($dbu)}] \
+  [llength [lsearch -all [dict values $sides] west]] [llength [lsearch -all [dict values $sides] east]] $round]
 
 # Put the east register loads behind a root buffer of their own
 # The east trunk is two stages deeper than the west one, and with one delay for both its chain-start latches came 100 ps after the target.
