@@ -390,6 +390,19 @@ report_to eco_${eco_step}_before.rpt {
 if {![info exists eco_slew_margin]} {
   set eco_slew_margin 10
 }
+if {$eco_step eq "refine" && [info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_slew_margin 0
+}
+
+# Time the first round's repairs on placement estimates
+# The first round routes every net again, so no wire of the extraction survives it, and a net that a repair makes has
+# no parasitics in the extraction (EST-0027). Timed on the extraction, the first round of the release 1.5 top left 28 nets
+# over the slew limit at SS after its routing, up to 411.6 ps, among them its own split of the scan-enable net, where a
+# BUFx8 drove 57 clock gates at 395.9 ps, and the second round's repair buffers then could not be routed clean. The
+# partition's first round stays on its extraction.
+if {$eco_step eq "repair" && $block eq "ctb_top"} {
+  estimate_parasitics -placement
+}
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin 0
 set_case_analysis 0 [get_ports scan_mode]
@@ -404,7 +417,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # well. The partition keeps 10 ps, because its first round routes every net again after the repair.
 set setup_margin [dict get {ctb_port 10 ctb_top 25} $block]
 
-# The second round's retry repairs hold to no margin, with fewer buffers, where its first try could not be routed clean
+# The second round's retry repairs hold and slew to no margin, with fewer buffers, where its first try could not be routed clean
 if {$eco_step eq "refine" && [info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
   puts "hold margin $hold_margin ps for the retry"
