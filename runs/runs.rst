@@ -632,3 +632,48 @@ fix.
      - 0 router violations, drc passes
      - 6,407.6 standard cells
      - Release 1.5 second build
+   * - release 1.5 third build: ctb_port from its tree stage with the ICG branch repeater (``make -j2 signoff SIGNOFF_ARGS=--record`` from fba8b7c, 8 threads)
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +20.1
+     - 0
+     - +0.3 at FF
+     - 0
+     - 0 router violations, drc passes
+     - 4,327.7 standard cells
+     - Release 1.5 third build
+   * - release 1.5 third build: ctb_top from its tree stage on that partition, register split at the bank row (same run, 12 threads)
+     - sign-off (SIGNOFF FAIL: slack, electrical)
+     - -220.6
+     - -60,080
+     - -50.8 at FF in shift; MAC inputs (``tool:``)
+     - 0
+     - 0 router violations, drc passes
+     - -
+     - Release 1.5 third build
+   * - release 1.5 third build: ctb_top from its tree stage with the split at the median (3a561c6, same clone, 12 threads)
+     - sign-off (SIGNOFF FAIL: slack, electrical; second ECO round not routed clean twice)
+     - -37.1
+     - -75
+     - -3.1 at FF in shift; -38.8 at FF, MAC inputs (``tool:``)
+     - 0
+     - 0 router violations, drc passes
+     - 6,369.2 standard cells
+     - Release 1.5 third build
+   * - release 1.5 fourth build: ctb_port ECO again (``make -j2 signoff SIGNOFF_ARGS=--record`` from 6a8a63e, 8 threads)
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +20.1
+     - 0
+     - +0.3 at FF
+     - 0
+     - 0 router violations, drc passes
+     - 4,327.7 standard cells
+     - Release 1.5 fourth build
+   * - release 1.5 fourth build: ctb_top ECO with its first round on placement estimates (same run, 12 threads)
+     - sign-off (SIGNOFF FAIL: electrical, six pins up to 334.3 ps at SS; slack open on its ``tool:`` row), own checks pass but the idle power ratio
+     - 0.0
+     - 0
+     - +0.2 at FF in shift; -38.8 at FF, MAC inputs (``tool:``); flat hold +0.2
+     - 0
+     - 0 router violations, drc passes
+     - 6,328.2 standard cells
+     - Release 1.5 fourth build

@@ -11,11 +11,12 @@ edge of the top level `ctb_top`.
 
 ![ctb_top routed](runs/ctb_top_route.png)
 
-The picture shows the routed `ctb_top` of release 1.4: the four partitions
-in a row along the south edge, the bank row of sixteen SRAMs above them, the
-frame tracker and register port in the west area, and the core clock pins in
-the middle of the north edge. It is the finish stage's picture
-(`reports/6_final.png`) after the ECO (runs/, Release 1.4 build).
+The picture shows the routed `ctb_top` of the release 1.5 fourth build: the
+four partitions in a row along the south edge, the bank row of sixteen SRAMs
+above them, the frame tracker and register port in the west area, and the
+core clock pins in the middle of the north edge. It is the finish stage's
+picture (`reports/6_final.png`) after the ECO (runs/, Release 1.5 fourth
+build).
 
 **Main after release 1.4: mended, its layout not signed off.** The RTL,
 constraints, bench and checks now mend four faults of release 1.4:
@@ -23,27 +24,24 @@ functional assertions are off while `scan_mode` is 1, the packet FIFO clears
 its release pointer only once the receive half is seen in reset,
 `reg_rdata` loads one edge before `reg_ack` (which rises on the tenth or
 eleventh edge) under 0.9 ns register-port bounds, and the idle power check
-judges each level, so it fails on the partition (19.7% in release 1.4,
-listed in `signoff/pending`). The new layout runs on OpenROAD 26Q2. Its ECO
-routes every net globally before its setup repair, routes every net again
-in its first round, clock nets included, clears the stored access points
-before detailed routing, and keeps the first round's database where the
-second round's edits cannot be routed clean. The partition's tree raises a
-late leaf only onto a trunk with fewer than 16 loads, since under 26Q2 the
-balancing had run away to 238.9 ps of `core_clk` skew (runs/, Partition
-tree balance). The second build of release 1.5 (runs/, Release 1.5 second
-build) gives `ctb_port` SIGNOFF OPEN: setup +16.3 ps and hold +2.1 ps at
-SS, with six clock pins of the statistics read trunk over the slew limit
-(343.1 ps against 320 ps, listed in `signoff/pending`). `ctb_top` fails
-sign-off on setup (-46.8 ps at SS in the frame tracker), on hold of top
-registers in both modes (-31.2 ps at SS, 11 endpoints in `shift`), on two
-scan-enable pins at 320.4 ps, and on `gatesim`, where the read-data monitor
-judged scan shift on the final netlist (mended in the bench since). Both
-levels' second ECO rounds were discarded because their routing kept
-violations. The top's ECO read setup -2.6 ps on the same database where
-sign-off reads -46.8 ps, and that gap is not yet explained. The new layout
-is not signed off. Release 1.4, below, stays the last release whose
-layout matched its RTL.
+judges each level, so it fails on the partition (listed in
+`signoff/pending`). The new layout runs on OpenROAD 26Q2. The fourth build
+of release 1.5 (runs/, Release 1.5 fourth build) ran
+`make -j2 signoff SIGNOFF_ARGS=--record` at commit 6a8a63e on the third
+build's folder, whose levels had run from their tree stages at fba8b7c and
+3a561c6 (runs/, Release 1.5 third build). The partition `ctb_port` gives
+SIGNOFF PASS (28 checks): setup +20.1 ps at SS and hold +0.3 ps at FF. The
+top `ctb_top` gives SIGNOFF FAIL on `electrical` alone, with six pins on
+three single-load nets at up to 334.3 ps against the 320 ps slew limit at
+SS, listed in `signoff/pending`. Its setup is met (0.0 ps at SS), hold in
+`shift` is met (+0.2 ps at FF), and its other open rows are the two `tool:`
+items below. Flat timing, the clock targets and every other own check pass,
+and the partition misses the idle power ratio (20.1%, 0.496 mW idle
+against 2.463 mW at full load a copy, in the third build, whose partition
+database the fourth keeps). The new layout is therefore
+not signed off. Its figures are in that run record, and the targets table
+below holds releases 1.3 and 1.4. Release 1.4, below, stays the last
+release whose layout matched its RTL.
 
 **Release 1.4, not signed off.** Release 1.4 is the commit that records
 its clean build in this paragraph. Its flow, RTL and constraints are those
@@ -200,9 +198,10 @@ check only as an open item of `signoff/pending`.
   The sign-off command reads one view per corner, the late one, so at the
   top it takes the partitions' latest clock-to-output arcs for hold too;
   flat timing and the view timing check cover the boundary.
-- The top is not signed off. Its sign-off from a clean checkout is OPEN on
-  the two `tool:` rows above, and FAIL on them with `--release` (runs/,
-  Release 1.4 from a clean checkout).
+- The top is not signed off. Release 1.4's sign-off from a clean checkout
+  is OPEN on the two `tool:` rows above, and FAIL on them with `--release`
+  (runs/, Release 1.4 from a clean checkout). The release 1.5 fourth build
+  fails on six pins over the slew limit at SS as well.
 - The frame-complete test compares each valid watermark with `base` on its
   two low bits. The invariant behind it, that every valid watermark lies in
   `base` to `base`+3, is proved on the RTL (`make formal-tracker`), as is
@@ -219,7 +218,12 @@ check only as an open item of `signoff/pending`.
   move the partitions' pins at the top, which a trial on release 1.1 showed
   as 62 ps late on two pins (runs/, Top clock flavors), so the top's second
   round balances its clock flavors again on the extraction of the new
-  routes. The second round routes only the nets that it changes.
+  routes. The second round routes only the nets that it changes. The top's
+  first round times its repairs on placement estimates, because a net made
+  by a repair has no extracted parasitics, and the second round falls back
+  to the first round's database and retries once with slew and hold
+  repaired to no margin when its routing keeps violations (runs/, Release
+  1.5 third build).
 - Repair on the top built buffer chains up to 29 deep on the tracker's
   frame registers; the chain tracers search 64 cells deep for that reason.
 - Mutant survivors of the sign-off draw on the release 1.3 RTL (27 of 30
