@@ -150,6 +150,7 @@ ci-place:
 # At the top the rounds also delay the tester clock and buffer the chain-start latch clocks; the partition's rounds route
 # only the nets that they change (runs/, Partition ECO). Where the second round cannot be routed clean, it keeps the first
 # round's database with the balanced flavors, and runs once more with hold repaired to no margin (runs/, Release 1.5 second build).
+# The top then repairs slew once more on the second round's own extraction (runs/, Release 1.5 fourth build).
 # The repair starts from the routed database and its own extraction in a folder of its own, so that a repeated run never starts from its own result.
 ECO_FILES = 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.spef 6_final.gds klayout.lyt
 .PHONY: eco
@@ -168,6 +169,8 @@ $(ECO_BUILD)/6_final.odb: $(FLOW_STAMPS)/eco.sha
 	  echo "retrying the second round of $(BLOCK) with hold repaired to no margin"; \
 	  $(FLOW_ENV) STAGE=eco ECO_STEP=refine ECO_HOLD_MARGIN=0 CORNERS="SS FF" $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_refine_retry.log flow/lib/stage.tcl; \
 	fi
+	$(if $(filter ctb_top,$(BLOCK)),$(FLOW_ENV) STAGE=eco ECO_STEP=extract_refined $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_extract_refined.log flow/lib/stage.tcl)
+	$(if $(filter ctb_top,$(BLOCK)),$(FLOW_ENV) STAGE=eco ECO_STEP=slew CORNERS="SS FF" $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_slew.log flow/lib/stage.tcl)
 	$(FLOW_ENV) BUILD=$(ECO_BUILD) STAGE=finish $(FLOW_OPENROAD) -log $(FLOW_LOGS)/7_eco_finish.log flow/lib/stage.tcl
 	cd $(ECO_BUILD) && cp $(ECO_FILES) $(CURDIR)/$(FLOW_BUILD)/
 	cp $(ECO_BUILD)/reports/6_final.png $(ECO_BUILD)/reports/6_final_timing.rpt $(FLOW_BUILD)/reports/

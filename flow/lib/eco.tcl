@@ -47,6 +47,10 @@ if {$eco_step in {extract repair}} {
   read_db $eco_build/5_repair.odb
   set_rc
   set spef $eco_build/5_repair.spef
+} elseif {$eco_step in {extract_refined slew}} {
+  read_db $eco_build/5_route.odb
+  set_rc
+  set spef $eco_build/5_refined.spef
 } else {
   error "unknown ECO step $eco_step"
 }
@@ -329,6 +333,59 @@ proc buffer_latch_clocks {cell} {
     incr buffered
   }
   return $buffered
+}
+
+# Repair the slew that the second round's routing leaves, on its own extraction, and route the changed nets only
+# The second round repairs slew on the first round's extraction, and its own routing then moves wires. The release 1.5
+# fourth build's retry left six pins over the 320 ps limit at SS at sign-off, up to 334.3 ps, on three single-load nets
+# from x1 AND-OR drivers that its own timing had read under the limit. The target is 5% short of the limit, so that the
+# routing of the changed nets keeps the pins under it. Where the changes cannot be routed clean, the second round's
+# database stays.
+if {$eco_step eq "slew"} {
+  unset_case_analysis [get_ports scan_enable]
+  unset_case_analysis [get_ports scan_mode]
+  if {$block eq "ctb_top"} {
+    set_false_path -hold -from [get_ports {rx?_tvalid rx?_tdata[*] rx?_tkeep[*] rx?_tlast rx?_tuser}]
+  }
+  report_to eco_slew_before.rpt {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  puts "slew violations before the repair: [sta::max_slew_violation_count]"
+
+  set pins_before [net_pins]
+  set masters_before [placed_masters]
+  set hold_before [worst_slack -min]
+  remove_fillers
+  repair_design -slew_margin 5 -cap_margin 0
+  puts "slew violations after the repair: [sta::max_slew_violation_count]"
+
+  # Repair hold to no margin where a sized-up driver made it worse than the second round left it
+  set hold_after [worst_slack -min]
+  puts "worst hold slack [format %.1f $hold_before] ps before the repair, [format %.1f $hold_after] ps after it"
+  if {$hold_after < min(0.0, $hold_before)} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+  }
+  set changed [expr {[net_pins] ne $pins_before}]
+  report_to eco_slew_after.rpt {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  if {!$changed} {
+    puts "no pin within 5% of the slew limit: keeping the second round's database"
+    return
+  }
+  legalize_new $masters_before
+  if {[catch {reroute_changed $pins_before eco_slew 0} message]} {
+    puts "slew repair not routed clean ($message): keeping the second round's database"
+    return
+  }
+  write_db $eco_build/5_route.odb
+  puts "saved $eco_build/5_route.odb"
+  return
 }
 
 source flow/lib/clock_procs.tcl
