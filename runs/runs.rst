@@ -677,3 +677,21 @@ fix.
      - 0 router violations, drc passes
      - 6,328.2 standard cells
      - Release 1.5 fourth build
+   * - release 1.5 fifth build: ctb_port from an empty build folder (``make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone of e5054d4, 8 threads)
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +20.1
+     - 0
+     - +0.3 at FF
+     - 0
+     - 0 router violations, drc passes
+     - 4,327.7 standard cells
+     - Release 1.5 fifth build
+   * - release 1.5 fifth build: ctb_top from synthesis (same run, 12 threads)
+     - second ECO round's retry; slew step, finish, sign-off and own checks not reached in this record
+     - -46.8 at the second round's start
+     - -
+     - -14.6 at the second round's start
+     - -
+     - 59 router violations in the second round, which kept the first round's database
+     - -
+     - Release 1.5 fifth build

@@ -39,7 +39,13 @@ items below. Flat timing, the clock targets and every other own check pass,
 and the partition misses the idle power ratio (20.1%, 0.496 mW idle
 against 2.463 mW at full load a copy, in the third build, whose partition
 database the fourth keeps). The new layout is therefore
-not signed off. Its figures are in that run record, and the targets table
+not signed off. The fifth build (runs/, Release 1.5 fifth build) ran the
+same command from an empty build folder in a clean clone of e5054d4, whose
+ECO adds a slew repair on the top's final extraction: the partition again
+gives SIGNOFF PASS with the same figures, and the top had reached its
+second ECO round's retry, with every figure so far equal to the fourth
+build's, when its record was written; the slew step, the top's sign-off
+and the own checks of that build are not recorded. Its figures are in that run record, and the targets table
 below holds releases 1.3 and 1.4. Release 1.4, below, stays the last
 release whose layout matched its RTL.
 
@@ -201,7 +207,9 @@ check only as an open item of `signoff/pending`.
 - The top is not signed off. Release 1.4's sign-off from a clean checkout
   is OPEN on the two `tool:` rows above, and FAIL on them with `--release`
   (runs/, Release 1.4 from a clean checkout). The release 1.5 fourth build
-  fails on six pins over the slew limit at SS as well.
+  fails on six pins over the slew limit at SS as well. The release 1.5 clean
+  build takes more than six hours up to the top's sign-off (runs/, Release
+  1.5 fifth build), most of it in the routing and the two ECO rounds of each level.
 - The frame-complete test compares each valid watermark with `base` on its
   two low bits. The invariant behind it, that every valid watermark lies in
   `base` to `base`+3, is proved on the RTL (`make formal-tracker`), as is
