@@ -7,9 +7,9 @@ the partition and 12 for the top. It is the first build of release 1.5 from
 a clean checkout: every stage of both levels ran. It started at 05:46. The
 partition's views were written at 07:46, the top's routing ended at 09:37,
 its first ECO round at 10:28 and the second round's routing at 11:18. The
-build was still running the second round's retry when this record was
-written, so the top's slew step, finish, sign-off and the own checks of this
-build are not part of it.
+retry's routing ended clean at 11:52. The build was still running the top's
+slew step when this record was written, so the top's finish, sign-off and
+the own checks of this build are not part of it.
 
 Partition
 ---------
@@ -37,9 +37,18 @@ extraction, repaired 17 slew violations with 8 buffers and added 199 hold
 buffers, and its routing of 698 nets left 59 violations, so it kept the
 first round's database with the balanced flavors. The retry, with slew and
 hold repaired to no margin, found 5 slew violations, added one buffer and
-18 hold buffers, and routed 33 nets again. Each of these figures equals the one
+18 hold buffers, and routed 33 nets again, leaving 8 violations that its
+further iterations cleared. Each of these figures equals the one
 in the fourth build's record, which had run these stages on a copied build
 folder.
+
+The slew step on the retry's own extraction counted 6 pins over the slew
+limit, the number that the fourth build's sign-off found. Its repair at a
+5% margin found 10 violations and changed 3 cells, and still counted 6
+pins over the limit afterwards, so the step does not mend them. Its log
+also reads setup -1,146.8 ps and hold -78.9 ps, far from the retry's
+figures, so the step's timing set-up at the top is itself suspect and must
+be read before the step is trusted; its routing of 3 nets was running.
 
 Times
 -----

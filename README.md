@@ -42,10 +42,11 @@ database the fourth keeps). The new layout is therefore
 not signed off. The fifth build (runs/, Release 1.5 fifth build) ran the
 same command from an empty build folder in a clean clone of e5054d4, whose
 ECO adds a slew repair on the top's final extraction: the partition again
-gives SIGNOFF PASS with the same figures, and the top had reached its
-second ECO round's retry, with every figure so far equal to the fourth
-build's, when its record was written; the slew step, the top's sign-off
-and the own checks of that build are not recorded. Its figures are in that run record, and the targets table
+gives SIGNOFF PASS with the same figures, and the top repeated the fourth
+build's figures through its second ECO round's retry. The new slew step
+still counted the six pins over the limit after its repair, and read
+setup -1,146.8 ps on the top, so its timing set-up is in doubt; the top's
+sign-off and the own checks of that build are not recorded. Its figures are in that run record, and the targets table
 below holds releases 1.3 and 1.4. Release 1.4, below, stays the last
 release whose layout matched its RTL.
 
